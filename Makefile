@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG  = signoff/jaconet_eq.toml
 
-.PHONY: all test ci vectors model-check unit bench latency xcheck clean
+.PHONY: all test ci vectors model-check unit bench latency xcheck signoff clean
 
 all: test
 
@@ -35,6 +35,23 @@ xcheck:
 	bash scripts/reset_xcheck.sh
 
 include Makefile.flow
+
+# Sign-off of the level
+# Build the layout from the committed files to GDS, then run the sign-off
+# command whole and the project's own checks of the final layout. Every step
+# runs, and the target fails if any one of them fails.
+SIGNOFF_VARIANT ?= base
+SIGNOFF_RESULTS  = build/flow/results/asap7/jaconet_eq/$(SIGNOFF_VARIANT)
+signoff:
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) flow-final
+	@status=0; \
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) FLOW_CHECK_DB=$(SIGNOFF_RESULTS)/6_final.odb flow-check || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	bash scripts/scan_shift.sh $(SIGNOFF_RESULTS)/6_final.odb $(SIGNOFF_RESULTS)/scan_chains.txt || status=1; \
+	bash scripts/reset_xcheck.sh || status=1; \
+	bash scripts/latency_lengths.sh || status=1; \
+	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/full || status=1; \
+	exit $$status
 
 # Continuous integration
 test: vectors model-check bench latency xcheck flow-ci

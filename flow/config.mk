@@ -7,13 +7,8 @@ export DESIGN_NICKNAME  = jaconet_eq
 DESIGN_JSON            ?= design.json
 export VERILOG_FILES    = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 export SDC_FILE         = flow/constraints/flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 937
 
 # Cells and corners
-# The LVT cells give the flops, clock buffers and ties, and SLVT only what
-# timing repair swaps in.
-export ASAP7_USE_VT     = LVT SLVT
-export CORNER           = WC
 export CORNERS          = slow fast
 MACRO_NAMES             = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 \
                           fakeram7_64x21 fakeram7_256x32 fakeram7_64x28
@@ -28,14 +23,9 @@ export GDS_ALLOW_EMPTY  = fake.*
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis
-# Keep DFFHQx4 out with DONT_USE_CELLS on make's command line, because the
-# platform sets that variable after this file is read.
-export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export ABC_AREA                = 1
+# The synthesis settings live in their own file, which alone with the RTL
+# decides when Yosys runs again.
+include flow/synth.mk
 
 # Floorplan
 DIE_FILE               ?= flow/die.mk
@@ -61,14 +51,8 @@ export SCAN_CHAIN_FILE         = $(RESULTS_DIR)/scan_chains.txt
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
-# Clock tree
-# Build one tree for the registers from clk, and time and repair it in
-# POST_CTS_TCL, which reads the SDC again once the tree is built.
-export PRE_CTS_TCL            = flow/pre_cts.tcl
-export POST_CTS_TCL           = flow/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export JACONET_SDC            = flow/constraints/flow.sdc
-
-# Routing and final report
-export PRE_FINAL_REPORT_TCL = flow/pre_final_report.tcl
+# Clock tree, routing and final report
+# Their settings live in their own files, so that a change there starts the
+# flow from the clock tree or from global route, not from the floorplan.
+include flow/clock_tree.mk
+include flow/route.mk

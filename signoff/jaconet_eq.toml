@@ -3,10 +3,17 @@
 include = "signoff/jaconet_eq.limits.toml"
 design = "design.json"
 
+# The layout checks take several times the default time at 80,000 cells
+patience = 4
+
+# The flow variant whose layout is judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/jaconet_eq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jaconet_eq/base/6_final.odb"
-gds = "build/flow/results/asap7/jaconet_eq/base/6_final.gds"
+synth = "build/flow/results/asap7/jaconet_eq/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/jaconet_eq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/jaconet_eq/$variant/6_final.gds"
 
 # Modes
 [[mode]]
