@@ -594,7 +594,8 @@ the core. It is sized by ``flow/size_die.py`` from the synthesized netlist at
 54% utilization, with every flop counted as SDFHx1 and the clock gates and
 taps included (finding R9): 9,691 um2 of logic, about 141 um2 of taps and
 1,735 um2 of macros give a core of 209.52 x 102.60 um. The outline is fixed
-at RTL freeze, which has not been declared yet.
+at RTL freeze (see RTL freeze below): a die of 213.84 x 106.92 um, 22,863.8
+um2, from the frozen netlist of 77,557 cells.
 
 The 327 north pins sit on M5 tracks at a 0.624 um pitch from x = 5.196 um, in
 the order of the interface document. The 19 south pins sit at a 2.016 um
@@ -622,7 +623,9 @@ a strap. M7 straps of 0.544 um and an M8/M9 mesh of 1.6 um straps at a 21.6 um
 pitch carry the supply, and the M9 straps are the block's supply pins. The
 macros get M5 straps at a 2.16 um pitch over their M4 power pins. The M6-M7
 and M8-M9 vias use cut pitches of 0.078 and 0.114 um, which the kit's rules
-need. Static drop has not been measured yet.
+need. Static drop in the first routed layout is 5.9% on each rail against
+the 3% limit, worst at the register file in the south-east corner, so the
+grid is to be strengthened over the macros and at the corners.
 
 Clock tree
 ----------
@@ -633,5 +636,22 @@ hung on leaves of the ungated register tree afterwards, each with its own
 BUFx12f buffer, so that the register files' 50 fF clock pins keep the 60 ps
 slew limit. The SDC is read again once the tree is built, so that the port
 budgets count from the real mean arrival, and setup at SS and hold at SS and
-FF are then repaired. A first tree gave 254 leaf buffers and needed 4,220
-hold buffers; it is not yet part of a routed design.
+FF are then repaired. In the routed layout the tree has 48 leaf buffers in
+the ungated register tree, a latency of 260 ps at SS, 64 ps of skew and a
+worst clock slew of 30 ps; hold repair added 4,431 buffers after the tree and
+128 at global route.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 22234ba: the files under ``rtl/`` and
+``sim/macros/`` are unchanged from that commit on. Its synthesized netlist
+has 77,557 cells (6,703 flops, 63 clock gates), and the outline above, sized
+from it at 54% starting utilization with every flop counted as a scan flop
+and the clock gates and taps included (finding R9), is 213.84 x 106.92 um,
+22,863.8 um2 (core 209.52 x 102.60 um, 21,496.8 um2). A later RTL change
+needs a reason from a report, a review or a failing test, and is listed with
+it in the README.
+
+There is one level: the block is implemented flat, with no hardened
+partition, so timing across a hierarchy of layouts does not apply.

@@ -8,28 +8,43 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 12-bit samples over AXI4-Stream. It is one flat ASAP7 block clocked at
 1.067 GHz (937 ps) with nine SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Status
 
-Figures are from commit ab9e181 (RTL of 22234ba, the same logic) unless a
-row says otherwise. The block is **not signed off**: it is placed, a first
-clock tree has been tried, and nothing is routed, so no whole sign-off run
-exists yet.
+The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
+unchanged since); the frozen netlist has 77,557 cells and gives a die of
+213.84 x 106.92 um (22,863.8 um2) at 54% starting utilization, counted with
+every flop as a scan flop and the clock gates and taps included. One level:
+the block is flat, so timing across a hierarchy of layouts does not apply.
+
+The block is **not signed off**. A routed GDS exists (flow variant
+`cts_trial`, the placed database of the frozen RTL taken through the clock
+tree, routing, fill and GDS with the flow files of commit 66550a4), and the
+whole sign-off ran on it in both modes at every corner: verdict FAIL, 25
+checks passed, `electrical`, `ir`, `rtl` and `record` failed
+(`runs/route_first.rst`, excerpt `runs/signoff_routed_excerpt.txt`). Every
+miss stands in `signoff/pending`. Figures below are from that run unless a
+row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period | 937 ps | placed WNS at SS +107.8 ps, no negative slack (ideal clock) | `runs/place_rtl_22234ba.rst` |
-| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles, equal on every stall-free record | `signoff run --only bench` |
-| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | `signoff run --only bench` |
-| Latency at N = 128 and 512 | 424 and 1,696 cycles | 387 and 1,357 cycles | `scripts/latency_lengths.sh` |
-| Testbench, coverage, mutants | pass | 12 of 12 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants | `signoff run --only bench,coverage,mutants` |
-| SLVT share | at most 32% of cells | 0% after placement | `scripts/check_slvt.py` |
-| Starting utilization | 54% | 53.8% at the floorplan, 53.0% placed, die 213.84 x 106.92 um | `scripts/check_floorplan.py` |
-| Cells | about 50,000 (ceiling 100,000) | 77,557 after synthesis, 77,202 placed (75,547 at N = 128, 92,151 at 512) | `runs/synth_lengths.rst` |
-| Setup and hold uncertainty | 28 ps and 8 ps | in the SDC of both modes | |
-| Port budgets | 420, 470, 375, 470 ps | in the SDC, from the mean clock arrival | `signoff run --early` |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Clock period | 937 ps | setup slack +98.0 ps at SS, +210.4 at TT, +259.7 at FF; hold +16.7 / +9.8 / +0.4 ps | whole sign-off, `runs/route_first.rst` |
+| Scan shift timing (mode shift, 10 ns) | met | setup +7.79 ns at SS, hold as in func | whole sign-off |
+| Clock tree | slew at most 60 ps, port skew at most 46.9 ps | 30.3 ps, 28.9 ps; latency 260 ps, skew 64 ps at SS | whole sign-off |
+| Slew at SS | at most 320 ps | **112 pins over, worst 372.5 ps** (pending) | whole sign-off |
+| Static IR drop | at most 3% per rail | **5.86% VDD, 5.94% VSS** (pending) | whole sign-off |
+| Power, workload at TT | (reported) | 102.3 mW, of which macros 66.8 | whole sign-off |
+| Routing and DRC | clean | 0 opens, shorts and router violations; deck clean on 49 of 242 windows | whole sign-off |
+| Netlist against RTL | proved | final = synthesized (proved); **RTL comparison leaves 614 registers and `m_axis_tuser` open** (pending) | whole sign-off |
+| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | whole sign-off (bench) |
+| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | whole sign-off (bench) |
+| Latency at N = 128 and 512 | 424 and 1,696 cycles | 387 and 1,357 cycles | `scripts/latency_lengths.sh` (commit ab9e181) |
+| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | whole sign-off |
+| Scan | eight chains, shifted | 8 chains of 837/838 flops; shift simulation passes on the final netlist (0 errors, no memory write with `scan_en` high) | `scripts/scan_shift.sh` on `cts_trial/6_final.odb` |
+| SLVT share | at most 32% of cells | 0% after placement | `scripts/check_slvt.py` (placed, commit ab9e181) |
+| Utilization | 54% start | 53.8% start, 55.7% routed (cells, taps and macros) | whole sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 77,557 synthesized, 82,877 placed after the tree and repair | whole sign-off |
 
 ## Layout of the repository
 
@@ -68,6 +83,14 @@ and holds the placed design to its constraints and floorplan (`signoff run
 30 minutes, of which the flow is about 19 (`runs/ci_flow_time.rst`), so it is
 over the 20 minutes aimed at.
 
+`make signoff` builds the layout of variant `base` from the committed files
+to GDS (about two and a half hours at 8 threads), then runs `signoff run
+signoff/jaconet_eq.toml` whole and the project's own checks of the final
+layout: floorplan, pins, macros and utilization (`scripts/check_floorplan.py`),
+the SLVT share, the scan shift through every chain, the four-state reset check
+and the latency at lengths 128 and 512. `make -f Makefile.flow flow-views`
+writes the hand-off views, and `flow-eco` the ECO variant.
+
 Other scripts: `scripts/scan_shift.sh DATABASE CHAINS` (scan shift through
 every chain, about 7 minutes), `scripts/check_slvt.py`, `make unit` (unit
 testbenches), and `make -f Makefile.flow flow-place flow-check flow-paths`.
@@ -78,12 +101,13 @@ Every item below is open. None is waived.
 
 | Item | State |
 |---|---|
-| Clock tree, routing, GDS | One clock-tree run (setup +84.1 ps, hold +7.5 ps after repair, `runs/cts_first.rst`) hung three memories on gated leaves. The hook is fixed and not rerun; global and detailed routing, antennas, fill and GDS have not run |
-| Whole sign-off in both modes | Not run, so no `signoff/pending` rows exist yet; only `lock`, `design`, `bench`, `coverage`, `mutants` and `--early` have run |
-| Static IR drop, power | Not measured |
-| Hand-off views | No `flow-views` target yet |
-| Scan | Chains stitched and shifted in simulation on the placed design only. Chains cross clock-gate domains 116 to 270 times each, which are hold paths in mode `shift` still to be timed after the tree |
-| Mutants | Survivor 97 (`dfe.sv`, `status_ready` reset branch) remains; its change shows at no port with `scan_en` low, which a comparison of all runs' port traces confirmed, but it is not proved |
+| Slew at SS, scan port buffers | 112 pins over 320 ps (four INVx1 drivers of 28 loads in the twiddle tables) and eight unbuffered `scan_out` ports. `make -f Makefile.flow flow-eco` (`flow/eco.tcl`) upsizes the four drivers, buffers the ports and renames the memory clock buffers; its routed result has not had a whole sign-off run yet |
+| Static IR drop | 5.9% against 3% at the south-east register file; the grid needs strengthening over the macros and corners, which means a new floorplan run |
+| Netlist against the RTL | `rtl` leaves 614 registers and `m_axis_tuser` unshown, although the final netlist is proved equal to the synthesized one and the bench passes on both netlists; cause not found |
+| Record | `runs/signoff.csv` not written |
+| Clean rebuild | A rebuild of variant `base` from synthesis reproduced the netlist, the placement and the first detailed-route iteration of `cts_trial` exactly, and was stopped there; `make signoff` has not run end to end |
+| Hand-off views | `flow-views` wrote GDS, abstract LEF, netlist, SDC, SPEF and Liberty at SS and FF (one corner a session, no input driver) for the layout before the ECO; the SPEF of that layout does not name the nine memory clock buffers in a way OpenSTA reads back (fixed by the ECO) |
+| Flow SDC multicycle on `scan_en` | Ten cycles in the flow's SDC only; sign-off's func mode holds `scan_en` at 0 and its shift mode times every `scan_en` path single-cycle at 10 ns. No testbench assertion yet |
+| Mutants | Survivor 97 (`dfe.sv`, `status_ready` reset branch) remains; shown equivalent with `scan_en` low by trace comparison only |
 | Cell count | 77,557 cells against the estimate of about 50,000; the complex multipliers (about 4,600 cells each) dominate |
-| RTL freeze | Not declared |
 | CI time | About 30 minutes against the 20 aimed at |
