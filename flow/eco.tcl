@@ -151,14 +151,41 @@ repair_design -verbose
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every net on a new, resized or moved instance
-set touched [dict create]
+# Destroy the wires of every net on a new, resized or moved instance, and
+# on every instance within ECO_HALO um of one: a router run on a routed block
+# otherwise stops on neighbouring pins that its old wires leave without an
+# access point (DRT-1231).
+set halo [expr { int($::env(ECO_HALO) * [$block getDbUnitsPerMicron]) }]
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if { [dict exists $before $name] && [dict get $before $name] eq $now } {
     continue
   }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+                              [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+}
+set touched [dict create]
+set near 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set hit 0
+  foreach changed $changed_boxes {
+    lassign $changed x0 y0 x1 y1
+    if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+      set hit 1
+      break
+    }
+  }
+  if { !$hit } {
+    continue
+  }
+  incr near
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -166,6 +193,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [llength $changed_boxes] instances changed, $near instances within the halo"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]

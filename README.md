@@ -101,7 +101,7 @@ Every item below is open. None is waived.
 
 | Item | State |
 |---|---|
-| Slew at SS, scan port buffers | 112 pins over 320 ps (four INVx1 drivers of 28 loads in the twiddle tables) and eight unbuffered `scan_out` ports. `make -f Makefile.flow flow-eco` (`flow/eco.tcl`) upsizes the four drivers, buffers the ports and renames the memory clock buffers; its routed result has not had a whole sign-off run yet |
+| Slew at SS, scan port buffers | 112 pins over 320 ps (four INVx1 drivers of 28 loads in the twiddle tables) and eight unbuffered `scan_out` ports. `make -f Makefile.flow flow-eco` (`flow/eco.tcl`) upsizes the four drivers, buffers the ports and renames the memory clock buffers. Its detailed route stopped twice with DRT-1231 (flop SE pins without an access point), once with only the changed nets' wires destroyed and once with every net within 3 um of a changed cell (1,515 wires); it has no routed result yet |
 | Static IR drop | 5.9% against 3% at the south-east register file; the grid needs strengthening over the macros and corners, which means a new floorplan run |
 | Netlist against the RTL | `rtl` leaves 614 registers and `m_axis_tuser` unshown, although the final netlist is proved equal to the synthesized one and the bench passes on both netlists; cause not found |
 | Record | `runs/signoff.csv` not written |
