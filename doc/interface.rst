@@ -122,6 +122,18 @@ Timing budgets
    * - ``rst_n``
      - func
      - input delay 470 ps
+   * - ``scan_en``, ``scan_in``
+     - func
+     - input delay 470 ps
+   * - ``scan_out``
+     - func
+     - output delay 375 ps
+   * - ``scan_en``, ``scan_in``
+     - shift
+     - input delay 2 ns
+   * - ``scan_out``
+     - shift
+     - output delay 2 ns
 
 Every port and register lies behind a register at the pins, so the fabric sees
 one flip-flop on each side of the interface.
@@ -344,3 +356,31 @@ Where requests meet
        normally, as the first word of a packet
    * - ``m_axis_tvalid`` during and after reset
      - Low
+
+Scan
+----
+
+The block has eight scan chains, chain c running from ``scan_in[c]`` to
+``scan_out[c]``. While ``scan_en`` is high, every chain shifts by one flop on
+each rising edge of ``clk`` at 100 MHz, every clock gate is open and no
+memory is written. While it is low, the flops capture as in functional
+operation.
+
+``scan_en`` changes only between the last shift of a pattern and its capture,
+and between the capture and the first shift of the next pattern. After each
+change, ``clk`` must have no rising edge for at least 8.9 ns. At the 10 ns
+shift period you therefore change ``scan_en`` within 1.1 ns after a rising
+edge, and before a capture at the 937 ps period you stop the clock for that
+time.
+
+The implementation constraints rely on this rule. They give paths from
+``scan_en`` ten periods of 937 ps for setup and keep their hold check at the
+edge that launches the change (multicycles of 10 and 9), with the 470 ps input
+delay above. A change at the pin therefore reaches every scan flop, clock gate
+and memory write enable within 10 x 937 - 470 = 8,900 ps, and the rising edge
+that it follows still sees the old value. A rising edge within that time can
+shift some flops while others capture. Sign-off holds ``scan_en`` constant in
+each mode (low in func, high in shift) and times none of these paths, so the
+scan shift simulation (``scripts/scan_shift.sh``) checks the rule instead. It
+changes ``scan_en`` twice, and fails when a rising edge of ``clk`` follows a
+change by less than 8.9 ns.

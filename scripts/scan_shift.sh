@@ -31,7 +31,7 @@ for file in scripts/scan_netlist.tcl tests/scan/scan_shift_tb.sv sim/macros/*.sv
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$build"
-rm -f "$build/netlist.v" "$build/scan_map.svh" "$build/shift.vvp"
+rm -f "$build/netlist.v" "$build/scan_map.svh" "$build/shift.vvp" "$build/early_scan_en.log"
 
 # Write the netlist and the chain map
 echo "scan_shift: reading $database and $chain_file"
@@ -68,6 +68,16 @@ iverilog -g2012 -s scan_shift_tb -I "$build" -o "$build/shift.vvp" \
 status=$?
 grep -i "error" "$build/compile.log" | head -20
 [ "$status" -eq 0 ] || fail "Icarus cannot compile the netlist (log in $build/compile.log)"
+
+# Change scan_en too close to a rising edge, which the bench must reject
+# A change 1.2 ns after a rising edge leaves 8.8 ns to the next one, 100 ps
+# short of what scan_en needs to settle.
+echo "scan_shift: changing scan_en 8.8 ns before a rising edge, which must fail"
+timeout "$run_limit" vvp -n "$build/shift.vvp" +scan_en_delay_ns=1.2 "${extra_arguments[@]}" > "$build/early_scan_en.log" 2>&1
+grep "^scan_shift: scan_en changed" "$build/early_scan_en.log"
+if grep -q "^SCAN PASS" "$build/early_scan_en.log" || ! grep -q "^scan_shift: scan_en changed .* less than" "$build/early_scan_en.log"; then
+  fail "the bench did not reject scan_en changing 8.8 ns before a rising edge (log in $build/early_scan_en.log)"
+fi
 
 # Shift every chain
 echo "scan_shift: simulating"

@@ -5,10 +5,18 @@ module scan_shift_tb;
 
   localparam real PERIOD = 10.0;
   localparam int MOST_CYCLES = 16384;
+  localparam int FUNCTIONAL_CYCLES = 4;
+
+  // Settling time of scan_en
+  // The implementation constraints give paths from scan_en ten 937 ps periods
+  // from the edge that launches a change, less its 470 ps input delay, so a
+  // rising edge of clk sooner than this after a change sees some flops
+  // shifting and others capturing.
+  localparam int SETTLE_PS = 10 * 937 - 470;
 
   logic         clk = 1'b0;
   logic         rst_n;
-  logic         scan_en = 1'b1;
+  logic         scan_en;
   logic [7:0]   scan_in;
   wire  [7:0]   scan_out;
   logic [127:0] s_axis_tdata;
@@ -34,9 +42,50 @@ module scan_shift_tb;
   int         write_errors;
   int         failures;
   string      parity;
+  real        scan_en_delay;
+  realtime    scan_en_changed;
+  logic       scan_en_moved = 1'b0;
+  int         settle_ps;
 
   // Shift at 100 MHz
-  always #(PERIOD / 2) clk = ~clk;
+  // Start the clock one period late, so that the first rising edge comes
+  // 15 ns after scan_en is first driven.
+  initial begin
+    #(PERIOD);
+    forever #(PERIOD / 2) clk = ~clk;
+  end
+
+  // Hold scan_en to its protocol
+  always @(scan_en) begin
+    scan_en_changed = $realtime;
+    scan_en_moved = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0 && scan_en !== 1'b1) begin
+      $display("scan_shift: scan_en is %b at the rising edge of clk at %0t", scan_en, $realtime);
+      $display("SCAN FAIL");
+      $finish;
+    end
+    if (scan_en_moved) begin
+      settle_ps = int'(($realtime - scan_en_changed) * 1000.0);
+      if (settle_ps < SETTLE_PS) begin
+        $display("scan_shift: scan_en changed %0d ps before the rising edge of clk at %0t, less than the %0d ps it needs to settle",
+                 settle_ps, $realtime, SETTLE_PS);
+        $display("SCAN FAIL");
+        $finish;
+      end
+      scan_en_moved = 1'b0;
+    end
+  end
+
+  // Change scan_en after a rising edge
+  task automatic set_scan_en(logic value);
+    @(posedge clk);
+    #(scan_en_delay);
+    scan_en = value;
+    $display("scan_shift: scan_en %b at %0t", value, $realtime);
+  endtask
 
   // Count every write enable that a macro sees during the shift
   always @(posedge clk) begin
@@ -44,7 +93,7 @@ module scan_shift_tb;
       for (int i = 0; i < MACROS; i++) begin
         if (macro_write[i] !== 1'b0) begin
           if (write_errors < 10) begin
-            $display("scan_shift: write enable %b on %s at %0t ns", macro_write[i], macro_name(i), $time);
+            $display("scan_shift: write enable %b on %s at %0t", macro_write[i], macro_name(i), $realtime);
           end
           write_errors++;
         end
@@ -104,11 +153,21 @@ module scan_shift_tb;
   endtask
 
   initial begin
+    $timeformat(-9, 2, " ns", 0);
     if (!$value$plusargs("cycles=%d", cycles)) begin
       cycles = LONGEST + 512;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("scan_en_delay_ns=%f", scan_en_delay)) begin
+      scan_en_delay = 0.5;
+    end
+    if (scan_en_delay <= 0.0 || scan_en_delay >= PERIOD / 2) begin
+      $display("scan_shift: scan_en must change between a rising and the next falling edge of clk, not %0.3f ns after the rising edge",
+               scan_en_delay);
+      $display("SCAN FAIL");
+      $finish;
     end
     if (cycles > MOST_CYCLES || cycles <= LONGEST) begin
       $display("scan_shift: %0d cycles do not fit chains of up to %0d flops", cycles, LONGEST);
@@ -119,6 +178,20 @@ module scan_shift_tb;
     $display("scan_shift: %0d chains, %0d flops, %0d macros, shifting %0d cycles at 100 MHz from unknown flop states",
              CHAINS, FLOPS, MACROS, cycles);
     $fflush();
+
+    // Start in functional operation
+    scan_en = 1'b0;
+    scan_in = 8'($urandom);
+    scramble_inputs();
+    for (int k = 0; k < FUNCTIONAL_CYCLES; k++) begin
+      @(negedge clk);
+      scan_in = 8'($urandom);
+      scramble_inputs();
+    end
+
+    // Enter the shift
+    set_scan_en(1'b1);
+    @(negedge clk);
 
     // Shift a random sequence into every chain at once
     // Inputs change on the falling edge, and the state left by the last rising edge is checked there.
@@ -139,6 +212,11 @@ module scan_shift_tb;
         $fflush();
       end
     end
+
+    // Leave the shift and capture once
+    set_scan_en(1'b0);
+    @(posedge clk);
+    @(negedge clk);
 
     // Report each chain
     failures = write_errors;
