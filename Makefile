@@ -12,7 +12,7 @@ all: test
 # The committed vectors must equal what the generator writes now.
 vectors:
 	$(PYTHON) model/make_vectors.py
-	git diff --exit-code --stat -- tests/vectors
+	git diff --exit-code --stat -- tests/cases/vectors
 
 # Model checks
 model-check:

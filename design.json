@@ -46,7 +46,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/vectors"
+      "tests/cases/vectors"
     ],
     "seconds": 40,
     "plusargs": [

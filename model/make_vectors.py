@@ -376,7 +376,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "vectors")
+    parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases" / "vectors")
     arguments = parser.parse_args()
 
     names = arguments.cases or list(CASES)

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${LATENCY_BUILD:-$root/build/scripts/latency}
-vectors=${LATENCY_VECTORS:-$root/tests/vectors}
+vectors=${LATENCY_VECTORS:-$root/tests/cases/vectors}
 lengths=${LATENCY_LENGTHS:-128 512}
 cd "$root"
 

@@ -156,7 +156,7 @@ module jaconet_eq_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.937;
     if (!$value$plusargs("vectors=%s", vector_root))
-      vector_root = "tests/vectors";
+      vector_root = "tests/cases/vectors";
     if (!$value$plusargs("case=%s", case_name)) begin
       if (test_name == "reset_mid" || test_name == "reset_edges")
         case_name = "reset";

@@ -374,7 +374,7 @@ module latency_tb #(
     finished = 0;
 
     if (!$value$plusargs("vectors=%s", case_path))
-      case_path = $sformatf("tests/vectors/length%0d", LENGTH);
+      case_path = $sformatf("tests/cases/vectors/length%0d", LENGTH);
     if (!$value$plusargs("bound=%d", bound))
       bound = 848 * LENGTH / 256;
     $display("latency_tb: length %0d, vectors %s, bound %0d cycles", LENGTH, case_path, bound);
