@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG  = signoff/jaconet_eq.toml
 
-.PHONY: all test ci vectors model-check unit bench latency xcheck signoff clean
+.PHONY: all test test-rtl ci vectors model-check unit bench latency xcheck signoff clean
 
 all: test
 
@@ -23,8 +23,9 @@ unit:
 	@set -e; for script in tests/unit/run_*.sh; do echo "unit: $$script"; bash $$script; done
 
 # Block testbench with coverage and mutants
+BENCH_JOBS ?= 6
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 6
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(BENCH_JOBS)
 
 # Latency at the other lengths
 latency:
@@ -54,7 +55,25 @@ signoff:
 	exit $$status
 
 # Continuous integration
-test: vectors model-check bench latency xcheck flow-ci
+# The RTL checks and the flow through global placement share no files, so
+# they run side by side, each into its own log, and the target fails when
+# either part fails.
+CI_LOGS ?= build/ci
+
+test-rtl: vectors model-check bench latency xcheck
+
+test:
+	@mkdir -p $(CI_LOGS)
+	@echo "test: RTL checks into $(CI_LOGS)/rtl.log, flow into $(CI_LOGS)/flow.log"
+	@set -o pipefail; status=0; \
+	{ start=$$SECONDS; $(MAKE) --no-print-directory test-rtl 2>&1 | tee $(CI_LOGS)/rtl.log | sed -u 's/^/rtl: /'; \
+	  result=$$?; echo "test: RTL checks ended with status $$result after $$((SECONDS - start)) s"; exit $$result; } & rtl=$$!; \
+	{ start=$$SECONDS; $(MAKE) --no-print-directory flow-ci 2>&1 | tee $(CI_LOGS)/flow.log | sed -u 's/^/flow: /'; \
+	  result=$$?; echo "test: flow ended with status $$result after $$((SECONDS - start)) s"; exit $$result; } & flow=$$!; \
+	wait $$rtl || status=1; \
+	wait $$flow || status=1; \
+	if [ $$status -eq 0 ]; then echo "test: pass"; else echo "test: FAIL"; fi; \
+	exit $$status
 
 ci: test
 
