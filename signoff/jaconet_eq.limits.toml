@@ -63,3 +63,20 @@ max = 848
 figure = "record_overhead_cycles"
 value = "bench_record_cycles - bench_record_samples"
 max = 848
+
+# die outline, fixed at RTL freeze: 213.84 x 106.92 um (2:1) from the frozen
+# netlist at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22863
+max = 22864
+
+[[goal]]
+figure = "die_width_um"
+min = 213.83
+max = 213.85
+
+[[goal]]
+figure = "die_height_um"
+min = 106.91
+max = 106.93
