@@ -582,9 +582,16 @@ the north-east corner, inside its 470 ps budget.
 Scan
 ----
 
-Scan is full, with eight balanced chains stitched by placement and shifted at
-100 MHz with ``scan_en`` high. Clock gates take ``scan_en`` as their test
-enable, and memory write enables are off during a shift.
+Scan is full, with eight balanced chains stitched after global placement and
+shifted at 100 MHz with ``scan_en`` high. Clock gates take ``scan_en`` as
+their test enable, and memory write enables are off during a shift.
+
+The flops are grouped by clock net, that is by clock gate, and the groups are
+taken from west to east by their centres, each in a snake through 2.7 um
+bands. The order is then cut into eight chains of equal length. A chain
+therefore changes clock branch only where a group ends, 3 to 15 times in all,
+so the shift paths see the skew of one branch and need few hold buffers.
+Each ``scan_out`` port is driven through a BUFx4 port buffer beside its pin.
 
 Floorplan
 ---------
@@ -616,16 +623,54 @@ pins leaves room for hold buffers. Macro corners snap to 0.432 um in x and
 Power grid
 ----------
 
-M1 and M2 carry the rails at the 0.54 um row pitch. M5 straps (0.12 um at a
-5.4 um pitch) and M6 straps (0.288 um at 5.4 um) join them, and the M6 pitch
-stays below the 6 um height of the reorder memory so that every macro meets
-a strap. M7 straps of 0.544 um and an M8/M9 mesh of 1.6 um straps at a 21.6 um
-pitch carry the supply, and the M9 straps are the block's supply pins. The
-macros get M5 straps at a 2.16 um pitch over their M4 power pins. The M6-M7
-and M8-M9 vias use cut pitches of 0.078 and 0.114 um, which the kit's rules
-need. Static drop in the first routed layout is 5.9% on each rail against
-the 3% limit, worst at the register file in the south-east corner, so the
-grid is to be strengthened over the macros and at the corners.
+M1 and M2 carry the rails at the 0.54 um row pitch, and M5 straps (0.12 um at
+a 5.4 um pitch) and M6 straps (0.288 um at 5.4 um) join them. M7 straps of
+0.544 um stand in VDD/VSS pairs at a 10.8 um pitch, so that no point of the
+core is more than 5.4 um from a pair, the east edge included. M8 and M9 carry
+no signal, and form a mesh of 1.6 um straps in pairs at a 5.4 um pitch, with
+the 1 um spacing that the kit needs between wide straps. The M9 straps are the
+block's supply pins: 39 straps a net, from the south edge to the north edge.
+
+Each macro has a grid of its own over it and a 1 um halo: M5 straps at a
+2.16 um pitch across its M4 supply pins, M6 straps (0.288 um) at 2.7 um and M7
+straps (0.544 um) in pairs at 4.32 um, joined to the M8 mesh above. The
+current of a memory therefore rises through M6 and M7 within about 2 um of
+where it enters, instead of running along the core's M6 straps to the next M7
+pair. The M6-M7 and M8-M9 vias use cut pitches of 0.078 and 0.114 um, which
+the kit's rules need.
+
+The grid is sized by its static drop at the floorplan (``make -f Makefile.flow
+flow-grid``), with the kit's sheet and cut resistances, the supply fed over
+the M9 pins, and the power of the first routed layout's workload: each
+memory's Liberty power at the clock (44.2 mW in all) plus the
+specification's 3 mW for each 1R1W and 1.5 mW for each single-port macro,
+and 35.5 mW of standard cells, spread over the taps. The flow fails the
+floorplan above a budget of 2%, which leaves a third of the 3% limit for a
+final netlist that draws more. On the grid of the first routed layout this
+analysis gives 6.0% on VDD and 6.1% on VSS, against 5.9% and 5.9% from
+sign-off on that layout, worst at the register file in the south-east
+corner, 4 to 13 um east of the last M7 strap.
+
+The drop of this grid is 9.9 mV (1.41%) on VDD and 8.7 mV (1.25%) on VSS,
+worst at the 32-point register files on the south edge. The table splits the
+worst VDD drop by layer, as the fall in drop when that layer alone is taken
+as ideal.
+
+============  ==================
+Layer         VDD drop (mV)
+============  ==================
+M1 to V3      0.0
+M4            1.2
+V4            1.3
+M5            1.1
+V5            0.6
+M6            2.2
+V6            0.6
+M7            0.9
+V7            0.5
+M8            0.4
+V8            0.3
+============  ==================
 
 Clock tree
 ----------

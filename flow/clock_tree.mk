@@ -8,3 +8,8 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export JACONET_SDC            = flow/constraints/flow.sdc
+
+# Hold repair with buffers only: the HB delay cells fixed hold at FF with a
+# fifth of the cells, but five of them on one memory write input took 477 ps
+# at SS and left that path 14 ps short after the tree
+export HOLD_DELAY_CELLS      ?=

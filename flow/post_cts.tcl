@@ -34,8 +34,10 @@ foreach memory_name $memories {
   }
   set leaf_net [[$best findITerm Y] getNet]
 
-  # Add the memory's clock buffer beside its clock pin
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_memory_$memory_name"]
+  # Add the memory's clock buffer beside its clock pin. Its name leaves out
+  # the memory's hierarchy characters, or its SPEF would not read back.
+  set buffer_name "clkbuf_memory_[regsub -all {[^A-Za-z0-9_]} $memory_name _]"
+  set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
   set buffer_net [odb::dbNet_create $block "clock_memory_[llength [$block getNets]]"]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $leaf_net
@@ -66,7 +68,15 @@ report_worst_slack -min -digits 1
 
 # Repair setup at both corners, then hold with a margin at both
 repair_timing_helper -setup
+set cells_before_hold [llength [$block getInsts]]
+
+# Free the delay cells that HOLD_DELAY_CELLS names for hold repair, which
+# the flow's *xp* pattern bars with the weak cells
+if { $::env(HOLD_DELAY_CELLS) ne "" } {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper -hold
+puts "post_cts: [expr {[llength [$block getInsts]] - $cells_before_hold}] cells added by hold repair"
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

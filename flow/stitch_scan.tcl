@@ -5,12 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set band_height [expr {round(2.7 * $dbu)}]
 
-# Collect the scan flops with their placed centres
+# Collect the scan flops with their placed centres and clock nets
 set flops {}
 foreach inst [$block getInsts] {
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $domain]
   }
 }
 set flop_count [llength $flops]
@@ -35,19 +37,38 @@ proc snake { group band_height upward } {
   return $ordered
 }
 
-# Cut the die into one vertical strip a chain, with equal flop counts, and
-# run each chain up the west half of its strip and down the east half, so
-# that it starts and ends at the south edge near the scan pins.
-set by_x [lsort -integer -index 1 $flops]
+# Group the flops by clock net, that is by clock gate, so that a chain
+# crosses from one gated branch to another only where a group ends. Shift
+# paths inside a group see little skew, and need few hold buffers.
+set domains [dict create]
+foreach flop $flops {
+  dict lappend domains [lindex $flop 3] $flop
+}
+
+# Take the groups from west to east by their centres, and snake through
+# each, up and down in turn
+set keyed {}
+dict for {domain group} $domains {
+  set sum_x 0
+  foreach flop $group {
+    set sum_x [expr {$sum_x + [lindex $flop 1]}]
+  }
+  lappend keyed [list [expr {$sum_x / [llength $group]}] $domain]
+}
+set order {}
+set upward 1
+foreach entry [lsort -integer -index 0 $keyed] {
+  set order [concat $order [snake [dict get $domains [lindex $entry 1]] $band_height $upward]]
+  set upward [expr {!$upward}]
+}
+puts "stitch_scan: [dict size $domains] clock nets among the scan flops"
+
+# Cut the order into chains of equal length
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $flop_count / $chain_count}]
-  set strip [lrange $by_x $start [expr {$end - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band_height 1] \
-                    [snake [lrange $strip $half end] $band_height 0]]
-  lappend chains $order
+  lappend chains [lrange $order $start [expr {$end - 1}]]
   set start $end
 }
 
@@ -62,6 +83,7 @@ proc output_net { iterm name } {
 }
 
 # Stitch each chain from scan_in[i] to scan_out[i]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 puts $chain_file "# Scan chains of jaconet_eq, written by flow/stitch_scan.tcl after global placement"
 puts $chain_file "# Each SDFHx1 inverts from SI to QN, so a chain of odd length inverts scan_in at scan_out"
@@ -87,16 +109,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # Move scan_out from its RTL tie to the last flop, and drop a tie left idle
+  # Drive scan_out from the last flop through a port buffer beside the pin,
+  # since the flow buffers the ports before the chains exist
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set pin_x [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax] - [$port_buffer_master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set pin_y [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax] - [$port_buffer_master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
   if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
     set driver [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
     odb::dbInst_destroy $driver
   }
-  puts "stitch_scan: chain $chain, [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  set crossings 0
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set clock_before [[[lindex $order [expr {$position - 1}]] findITerm CLK] getNet]
+    set clock_here [[[lindex $order $position] findITerm CLK] getNet]
+    if { $clock_before ne $clock_here } {
+      incr crossings
+    }
+  }
+  puts "stitch_scan: chain $chain, [llength $order] flops, $crossings changes of clock net, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 close $chain_file
 
@@ -110,3 +150,6 @@ if { $tie_net != "NULL" } {
   odb::dbInst_destroy [$block findInst scan_tie]
 }
 puts "stitch_scan: $flop_count flops in $chain_count chains, order in $::env(SCAN_CHAIN_FILE)"
+
+# Connect the supplies of the port buffers
+global_connect

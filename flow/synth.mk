@@ -18,3 +18,6 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 1
 
+# Map register arrays word by word and keep every flop, so that each RTL
+# register keeps a flop of its own name for the sign-off comparison
+export SYNTH_CANONICALIZE_TCL  = flow/synth_registers.tcl
