@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
 # Clock gates to flop enables in a flat RTLIL netlist
-#
-# The kit's ICG latches its enable while the clock is low, so a flop on the
-# gated clock loads at a rising edge of clk exactly when the enable was high
-# in the cycle before it. This rewrites each such $dff as a $dffe on clk with
-# that enable and drops the gate cells, so that a proof needs one clock and
-# no latches. The gates' test enables must be tied to 0, and every flop must
-# end up on clk; anything else stops the script.
 
 import argparse
 import re
@@ -61,6 +54,7 @@ def connections(cell):
 
 
 # Collect the gates
+# Each gate's test enable must be tied to 0, so that its enable alone decides.
 gates = {}
 for cell in cells:
     if cell["type"] != GATE:
@@ -73,6 +67,11 @@ for cell in cells:
     gates[pins["GCLK"]] = pins["ENA"]
 
 # Move the gated flops to the clock
+# The kit's ICG latches its enable while the clock is low, so a flop on the
+# gated clock loads at a rising edge of clk exactly when the enable was high
+# in the cycle before it. Each such $dff becomes a $dffe on clk with that
+# enable, and the gates are dropped, so that a proof needs one clock and no
+# latches.
 dropped = set()
 moved = 0
 for cell in cells:
