@@ -1,0 +1,646 @@
+# Hand-off view read-back
+
+import argparse
+import gzip
+import os
+import re
+import shlex
+import struct
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+# Ten picoseconds sits well under the 25 ps that a driving cell adds to every
+# input arc, and above the few picoseconds by which the model's load tables
+# and its lumped output net depart from the extracted net.
+TOLERANCE_PS = 10.0
+
+# Both sides are timed with the load that sign-off puts on every port, set
+# before the first timing update, because OpenSTA keeps a net's reduced
+# parasitics once it has timed them.
+OUTPUT_LOAD_FF = 4.0
+
+DESIGN = "jaconet_eq"
+VIEWS = ["jaconet_eq.gds", "jaconet_eq.lef", "jaconet_eq.v", "jaconet_eq.sdc", "jaconet_eq.spef",
+         "jaconet_eq_slow.lib", "jaconet_eq_fast.lib"]
+CORNERS = ["slow", "fast"]
+CORNER_LIBRARY = {"slow": "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "fast": "asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib"}
+SIGNAL_LAYERS = ["M%d" % layer for layer in range(1, 8)]
+SUPPLY_LAYER = "M9"
+SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SOUTH_PORTS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
+KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\S* has no liberty cell")]
+EDGE_EPSILON = 0.0005
+LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "CLASS", "FOREIGN",
+                "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT",
+                "OBS", "END", "PROPERTY"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("views", help="folder that 'make -f Makefile.flow flow-views' wrote")
+parser.add_argument("--work", default="build/views_check", help="scratch folder for the sessions")
+parser.add_argument("--threads", type=int, default=4, help="threads for all sessions together")
+parser.add_argument("--die", default="flow/die.mk", help="file with the die's DIE_AREA")
+parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="arc tolerance in ps")
+args = parser.parse_args()
+
+failures = []
+notes = []
+
+
+def say(text):
+    print(f"check_views: {text}", flush=True)
+
+
+def fail(text):
+    failures.append(text)
+    say(f"FAIL {text}")
+
+
+def stop(text):
+    fail(text)
+    finish()
+
+
+def finish():
+    say("summary")
+    for text in notes:
+        print(f"  note: {text}")
+    for text in failures:
+        print(f"  fail: {text}")
+    print("VIEWS PASS" if not failures else f"VIEWS FAIL ({len(failures)} failures)")
+    sys.exit(0 if not failures else 1)
+
+
+def expand_bus(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = 1 if lsb >= msb else -1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def north_order():
+    order = [f"s_axis_tdata[{bit}]" for bit in range(128)]
+    order += ["s_axis_tuser", "s_axis_tlast", "s_axis_tvalid", "s_axis_tready"]
+    order += [f"m_axis_tdata[{bit}]" for bit in range(192)]
+    order += ["m_axis_tuser", "m_axis_tlast", "m_axis_tvalid"]
+    return order
+
+
+def base_name(port):
+    return port.split("[")[0]
+
+
+# Check that every view is there
+say(f"reading the views in {args.views}")
+for view in VIEWS:
+    path = os.path.join(args.views, view)
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"{view} missing or empty")
+if failures:
+    finish()
+os.makedirs(args.work, exist_ok=True)
+work = os.path.abspath(args.work)
+
+die_match = None
+try:
+    with open(args.die) as die_file:
+        die_match = re.search(r"DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", die_file.read())
+except OSError as error:
+    stop(f"die file {args.die} unreadable: {error}")
+if not die_match:
+    stop(f"no DIE_AREA in {args.die}")
+die_x0, die_y0, die_x1, die_y1 = (float(value) for value in die_match.groups())
+die_width = die_x1 - die_x0
+die_height = die_y1 - die_y0
+
+# Read the netlist's ports
+say("reading the netlist's ports")
+ports = {}
+with open(os.path.join(args.views, "jaconet_eq.v")) as netlist:
+    in_module = False
+    for line in netlist:
+        if line.startswith(f"module {DESIGN} "):
+            in_module = True
+            continue
+        if not in_module:
+            continue
+        match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+        if match:
+            direction, msb, lsb, name = match.groups()
+            for bit in expand_bus(name, None if msb is None else int(msb), None if lsb is None else int(lsb)):
+                ports[bit] = direction
+        elif re.match(r"\s*(wire|\w+\s+\S+\s*\()", line):
+            break
+if not ports:
+    stop(f"no ports of module {DESIGN} in jaconet_eq.v")
+say(f"netlist: {len(ports)} port bits, {sum(1 for d in ports.values() if d == 'input')} in, "
+    f"{sum(1 for d in ports.values() if d == 'output')} out")
+
+# Find the GDS top cell
+say("reading the GDS's structures")
+names = set()
+referenced = set()
+ended = False
+with open(os.path.join(args.views, "jaconet_eq.gds"), "rb") as gds:
+    head = gds.read(4)
+    if len(head) < 4 or head[2] != 0x00:
+        fail("jaconet_eq.gds does not start with a GDSII HEADER record")
+    else:
+        gds.seek(0)
+        last_type = None
+        while True:
+            header = gds.read(4)
+            if len(header) < 4:
+                break
+            length, record_type = struct.unpack(">HB", header[:3])
+            if length < 4:
+                break
+            body = gds.read(length - 4)
+            if record_type == 0x06:
+                names.add(body.rstrip(b"\0").decode("ascii", "replace"))
+            elif record_type == 0x12:
+                referenced.add(body.rstrip(b"\0").decode("ascii", "replace"))
+            elif record_type == 0x04:
+                ended = True
+                break
+        tops = sorted(names - referenced)
+        undefined = sorted(referenced - names)
+        if undefined:
+            notes.append(f"the GDS places {len(undefined)} structures that it does not define ({undefined[:6]}), "
+                         f"which the chip's GDS merge must supply")
+        if not ended:
+            fail("jaconet_eq.gds has no ENDLIB record (truncated)")
+        if tops != [DESIGN]:
+            fail(f"jaconet_eq.gds top cells {tops}, expected [{DESIGN}]")
+        else:
+            say(f"GDS: top cell {DESIGN}, {len(names)} structures")
+
+# Read the abstract LEF
+say("reading the abstract LEF")
+macro = None
+pins = {}
+obstructions = {}
+with open(os.path.join(args.views, "jaconet_eq.lef")) as lef:
+    section = None
+    pin = None
+    layer = None
+    for number, raw in enumerate(lef, 1):
+        words = raw.replace(";", " ; ").split()
+        if not words:
+            continue
+        key = words[0]
+        if key not in LEF_KEYWORDS and not key.startswith("ANTENNA"):
+            stop(f"jaconet_eq.lef line {number}: keyword {key} not read by this check")
+        if key == "MACRO":
+            macro = {"name": words[1]}
+            section = "macro"
+        elif macro is None:
+            continue
+        elif key in ("ORIGIN", "FOREIGN") and section == "macro" and \
+                [float(value) for value in words[-3:-1]] != [0.0, 0.0]:
+            stop(f"jaconet_eq.lef line {number}: {key} other than 0 0")
+        elif key == "SIZE" and section == "macro":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif key == "CLASS" and section == "macro":
+            macro["class"] = words[1]
+        elif key == "PIN":
+            pin = {"name": words[1], "shapes": [], "direction": None, "use": None}
+            pins[words[1]] = pin
+            section = "pin"
+        elif key == "END" and section == "pin" and len(words) > 1 and pin and words[1] == pin["name"]:
+            section = "macro"
+            pin = None
+        elif key == "OBS":
+            section = "obs"
+        elif key == "END" and section == "obs" and len(words) == 1:
+            section = "macro"
+        elif key == "DIRECTION" and section == "pin":
+            pin["direction"] = words[1]
+        elif key == "USE" and section == "pin":
+            pin["use"] = words[1]
+        elif key == "LAYER" and section in ("pin", "obs"):
+            layer = words[1]
+        elif key == "RECT" and section in ("pin", "obs"):
+            try:
+                box = tuple(float(value) for value in words[1:5])
+            except ValueError:
+                stop(f"jaconet_eq.lef line {number}: unparsed RECT")
+            if section == "pin":
+                pin["shapes"].append((layer, box))
+            else:
+                obstructions.setdefault(layer, []).append(box)
+        elif key == "END" and len(words) > 1 and words[1] == DESIGN:
+            break
+
+if not macro or macro.get("name") != DESIGN:
+    stop(f"jaconet_eq.lef has no MACRO {DESIGN}")
+if macro.get("class") != "BLOCK":
+    fail(f"LEF class {macro.get('class')}, expected BLOCK")
+width, height = macro.get("size", (0.0, 0.0))
+if abs(width - die_width) > EDGE_EPSILON or abs(height - die_height) > EDGE_EPSILON:
+    fail(f"LEF outline {width} x {height} um, die {die_width:.3f} x {die_height:.3f} um")
+else:
+    say(f"LEF: outline {width} x {height} um equals the die")
+
+
+def overlaps(first, second):
+    return min(first[2], second[2]) - max(first[0], second[0]) > EDGE_EPSILON and \
+        min(first[3], second[3]) - max(first[1], second[1]) > EDGE_EPSILON
+
+
+def edge_of(box):
+    sides = []
+    if box[3] >= height - EDGE_EPSILON:
+        sides.append("north")
+    if box[1] <= EDGE_EPSILON:
+        sides.append("south")
+    if box[0] <= EDGE_EPSILON:
+        sides.append("west")
+    if box[2] >= width - EDGE_EPSILON:
+        sides.append("east")
+    return sides
+
+
+# Check the signal pins
+signal_pins = {name: pin for name, pin in pins.items() if name not in SUPPLY_PINS}
+for name in sorted(set(ports) - set(signal_pins)):
+    fail(f"LEF has no pin {name}")
+for name in sorted(set(signal_pins) - set(ports)):
+    fail(f"LEF pin {name} is no port of the netlist")
+covered = []
+north_x = {}
+for name, pin in sorted(signal_pins.items()):
+    if name not in ports:
+        continue
+    if pin["direction"] != ports[name].upper():
+        fail(f"LEF pin {name} direction {pin['direction']}, netlist {ports[name]}")
+    if not pin["shapes"]:
+        fail(f"LEF pin {name} has no shape")
+        continue
+    layers = sorted({layer for layer, _ in pin["shapes"]})
+    if any(layer not in SIGNAL_LAYERS for layer in layers):
+        fail(f"LEF pin {name} on {layers}, outside the signal layers M1 to M7")
+    expected = "south" if base_name(name) in SOUTH_PORTS else "north"
+    sides = sorted({side for _, box in pin["shapes"] for side in edge_of(box)})
+    if sides != [expected]:
+        fail(f"LEF pin {name} on edge {sides or 'none'}, expected {expected}")
+    elif expected == "north":
+        north_x[name] = min(box[0] for _, box in pin["shapes"])
+    for layer, box in pin["shapes"]:
+        if any(overlaps(box, blocked) for blocked in obstructions.get(layer, [])):
+            covered.append(name)
+            break
+order = north_order()
+placed = [name for name in sorted(north_x, key=north_x.get)]
+if placed != [name for name in order if name in north_x]:
+    first = next(index for index, (a, b) in enumerate(zip(placed, [n for n in order if n in north_x])) if a != b)
+    fail(f"LEF north pins out of the fabric's order from {placed[first]}")
+pin_layers = sorted({layer for pin in signal_pins.values() for layer, _ in pin["shapes"]})
+say(f"LEF: {len(signal_pins)} signal pins on {pin_layers}, {len(north_x)} north in the fabric's order")
+if pins.get("clk", {}).get("use") != "CLOCK":
+    notes.append(f"LEF pin clk has USE {pins.get('clk', {}).get('use')}, not CLOCK")
+
+# Check the M9 straps as supply pins
+for name, use in SUPPLY_PINS.items():
+    pin = pins.get(name)
+    if not pin:
+        fail(f"LEF has no supply pin {name}")
+        continue
+    if pin["use"] != use:
+        fail(f"LEF pin {name} has USE {pin['use']}, expected {use}")
+    boxes = [box for layer, box in pin["shapes"] if layer == SUPPLY_LAYER]
+    others = sorted({layer for layer, _ in pin["shapes"] if layer != SUPPLY_LAYER})
+    if others:
+        fail(f"LEF supply pin {name} has shapes on {others} as well as {SUPPLY_LAYER}")
+    straps = [box for box in boxes
+              if (box[1] <= EDGE_EPSILON and box[3] >= height - EDGE_EPSILON)
+              or (box[0] <= EDGE_EPSILON and box[2] >= width - EDGE_EPSILON)]
+    if not straps:
+        fail(f"LEF supply pin {name} has no {SUPPLY_LAYER} strap across the die")
+        continue
+    upright = [box for box in straps if box[1] <= EDGE_EPSILON and box[3] >= height - EDGE_EPSILON]
+    strap_width = sorted({round(min(box[2] - box[0], box[3] - box[1]), 3) for box in straps})
+    centres = sorted((box[0] + box[2]) / 2 for box in upright)
+    pitch = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+    say(f"LEF: {name} has {len(straps)} {SUPPLY_LAYER} straps across the die, width {strap_width} um, "
+        f"pitch {pitch} um")
+    for box in straps:
+        if any(overlaps(box, blocked) for blocked in obstructions.get(SUPPLY_LAYER, [])):
+            covered.append(name)
+            break
+
+# Check the obstructions
+if not obstructions:
+    fail("LEF has no obstructions")
+else:
+    missing = [layer for layer in SIGNAL_LAYERS if layer not in obstructions]
+    if missing:
+        fail(f"LEF has no obstruction on {missing}")
+    say(f"LEF: obstructions on {sorted(obstructions)}")
+# Edge pins under a whole-layer obstruction are reached by OpenROAD's router,
+# but not by every router, so this is reported rather than failed.
+if covered:
+    notes.append(f"LEF obstructions cover {len(covered)} pins on their own layer (first {covered[:3]}), "
+                 f"with no cut-out")
+
+# Check each model's corner
+say("reading the Liberty headers")
+kit_libraries = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
+models = {}
+
+
+def liberty_header(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    found = {}
+    with opener(path, "rt") as liberty:
+        for line in liberty:
+            match = re.match(r"\s*(nom_process|nom_temperature|nom_voltage)\s*:\s*([-\d.eE+]+)", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            if len(found) == 3 or re.match(r"\s*cell\s*\(", line):
+                break
+    return found
+
+
+def liberty_clock_tree(path):
+    text = open(path).read()
+    found = {}
+    for kind in ("min", "max"):
+        match = re.search(kind + r"_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(\"([-\d.eE+]+)\"\);\s*\}"
+                          r"\s*cell_fall\(scalar\)\s*\{\s*values\(\"([-\d.eE+]+)\"\);", text)
+        if match:
+            found[kind] = (float(match.group(1)), float(match.group(2)))
+    return found
+
+
+for corner in CORNERS:
+    view = os.path.join(args.views, f"jaconet_eq_{corner}.lib")
+    header = liberty_header(view)
+    kit = os.path.join(kit_libraries, CORNER_LIBRARY[corner])
+    if not os.path.isfile(kit):
+        fail(f"kit Liberty {kit} missing, so the corner of jaconet_eq_{corner}.lib can't be checked")
+        continue
+    expected = liberty_header(kit)
+    if len(header) != 3:
+        fail(f"jaconet_eq_{corner}.lib header lacks {sorted(set(expected) - set(header))}")
+    elif any(abs(header[key] - expected[key]) > 1e-6 for key in expected):
+        fail(f"jaconet_eq_{corner}.lib states {header}, the kit's {corner} corner {expected}")
+    else:
+        say(f"jaconet_eq_{corner}.lib: {header['nom_voltage']} V, {header['nom_temperature']} C, as the kit's {corner} corner")
+    models[corner] = liberty_clock_tree(view)
+
+# Split the delivered constraints
+say("reading the delivered SDC")
+delays = {}
+reference_pins = set()
+constant_ports = set()
+block_lines = []
+model_lines = []
+with open(os.path.join(args.views, "jaconet_eq.sdc")) as sdc:
+    text = sdc.read().replace("\\\n", " ")
+for line in text.splitlines():
+    words = line.split()
+    if not words or words[0].startswith("#"):
+        continue
+    command = words[0]
+    if command in ("set_input_delay", "set_output_delay"):
+        port = re.search(r"\[get_ports (?:\{([^}]*)\}|(\S+?))\]\s*$", line)
+        side = "-max" if "-max" in words else "-min" if "-min" in words else "both"
+        if not port:
+            stop(f"SDC line not understood: {line[:100]}")
+        for name in (port.group(1) or port.group(2)).split():
+            delays.setdefault(name, set()).update(["-min", "-max"] if side == "both" else [side])
+        reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|(\S+?))\]", line)
+        if reference:
+            reference_pins.add(reference.group(1) or reference.group(2))
+        continue
+    if command in ("set_driving_cell", "set_input_transition"):
+        fail(f"SDC holds {command}, which the timing model would count into every input arc")
+    if command == "set_case_analysis":
+        held = re.search(r"\[get_ports (?:\{([^}]*)\}|(\S+?))\]", line)
+        if held:
+            constant_ports.update((held.group(1) or held.group(2)).split())
+    if command == "set_load":
+        continue
+    block_lines.append(line)
+    if command in ("current_design", "create_clock", "set_case_analysis", "set_clock_latency"):
+        model_lines.append(line)
+clocked = [name for name in ports if name != "clk"]
+undelayed = [name for name in clocked if delays.get(name) != {"-min", "-max"}]
+if undelayed:
+    fail(f"SDC gives {len(undelayed)} ports no -min and -max delay (first {undelayed[:3]})")
+say(f"SDC: port delays on {len(delays)} ports, {len(reference_pins)} reference pins, "
+    f"held by case analysis {sorted(constant_ports)}")
+block_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
+model_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
+with open(os.path.join(work, "constraints.block.sdc"), "w") as block_sdc:
+    block_sdc.write("\n".join(block_lines).replace(f"current_design {DESIGN}", "") + "\n")
+with open(os.path.join(work, "constraints.model.sdc"), "w") as model_sdc:
+    model_sdc.write("\n".join(model_lines).replace(f"current_design {DESIGN}", "") + "\n")
+with open(os.path.join(work, "reference_pins.txt"), "w") as pins_file:
+    pins_file.write("\n".join(sorted(reference_pins)) + "\n")
+
+# Write a wrapper with one instance of the block
+buses = {}
+for name, direction in ports.items():
+    match = re.match(r"(\w+)\[(\d+)\]$", name)
+    key = match.group(1) if match else name
+    buses.setdefault(key, [direction, []])
+    if match:
+        buses[key][1].append(int(match.group(2)))
+with open(os.path.join(work, "wrapper.v"), "w") as wrapper:
+    wrapper.write(f"module {DESIGN}_wrapper ({', '.join(buses)});\n")
+    for name, (direction, bits) in buses.items():
+        width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        wrapper.write(f"  {direction} {width}{name};\n")
+    connections = ",\n    ".join(f".{name}({name})" for name in buses)
+    wrapper.write(f"  {DESIGN} block (\n    {connections});\nendmodule\n")
+
+# Time the block and the model, one corner a session
+flow_home = os.environ.get("FLOW_HOME")
+if not flow_home:
+    stop("FLOW_HOME is not set")
+workers = 2 if args.threads >= 2 else 1
+threads = max(1, args.threads // workers)
+
+
+def session(job):
+    corner, part = job
+    extra = []
+    if corner == "typical":
+        extra = ["TYPICAL_LIB_FILES=$(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)"]
+    log_path = os.path.join(work, f"{part}.{corner}.log")
+    result_path = os.path.join(work, f"{part}.{corner}.txt")
+    if os.path.exists(result_path):
+        os.remove(result_path)
+    command = ["make", "--no-print-directory", "-f", os.path.join(flow_home, "Makefile"),
+               "DESIGN_CONFIG=flow/config.mk", f"WORK_HOME={work}/flow", "FLOW_VARIANT=views_check",
+               f"NUM_CORES={threads}", f"CORNERS={corner}", "RUN_SCRIPT=scripts/check_views.tcl",
+               f"RUN_LOG_NAME_STEM={part}_{corner}", f"VIEWS_DIR={os.path.abspath(args.views)}",
+               f"VIEWS_CHECK_WORK={work}", f"VIEWS_CHECK_PART={part}"] + extra + ["run"]
+    say(f"timing the {part} at {corner}")
+    with open(log_path, "w") as log:
+        log.write(" ".join(shlex.quote(word) for word in command) + "\n")
+        log.flush()
+        code = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    say(f"{part} at {corner} done (exit {code}), log {log_path}")
+    return job, code, log_path, result_path
+
+
+# The typical corner has no view, and its session gives the insertion delay only.
+jobs = [(corner, part) for corner in CORNERS for part in ("block", "model")] + [("typical", "block")]
+with ThreadPoolExecutor(max_workers=workers) as pool:
+    outcomes = list(pool.map(session, jobs))
+
+results = {}
+for (corner, part), code, log_path, result_path in outcomes:
+    with open(log_path) as log:
+        log_text = log.read()
+    if code != 0:
+        fail(f"{part} session at {corner} exited {code}; see {log_path}")
+    messages = [line.strip() for line in log_text.splitlines()
+                if re.search(r"\[(ERROR|WARNING) (STA|ORD|ODB|PAR|EST)-\d+\]", line)
+                and not any(pattern.search(line) for pattern in KNOWN_WARNINGS)]
+    if messages:
+        fail(f"{part} session at {corner}: {len(messages)} tool warnings or errors, first {messages[:3]}")
+    if not os.path.isfile(result_path):
+        fail(f"{part} session at {corner} wrote no {result_path}")
+        continue
+    found = {"ARC": {}, "FIGURE": {}, "PIN": {}, "REFERENCE": {}, "UNANNOTATED": []}
+    for number, line in enumerate(open(result_path), 1):
+        words = line.split()
+        try:
+            if words[0] == "ARC" and len(words) == 5:
+                found["ARC"][(words[1], words[2], words[3])] = None if words[4] == "none" else float(words[4])
+            elif words[0] == "FIGURE" and len(words) == 3:
+                found["FIGURE"][words[1]] = float(words[2])
+            elif words[0] == "PIN" and len(words) == 3:
+                found["PIN"][words[2]] = words[1]
+            elif words[0] == "UNANNOTATED" and len(words) == 2:
+                found["UNANNOTATED"].append(words[1])
+            elif words[0] == "REFERENCE" and len(words) == 3:
+                found["REFERENCE"][words[2]] = int(words[1])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            fail(f"{result_path} line {number} not understood: {line.strip()}")
+    if part == "block":
+        if "unannotated_drivers" not in found["FIGURE"]:
+            fail(f"block session at {corner} did not count the unannotated drivers")
+        elif found["FIGURE"]["unannotated_drivers"]:
+            fail(f"SPEF leaves {found['FIGURE']['unannotated_drivers']:.0f} loaded drivers without parasitics "
+                 f"(first {found['UNANNOTATED'][:3]})")
+    if code == 0:
+        results[(corner, part)] = found
+
+# Compare the models with the block
+rows = []
+for corner in CORNERS:
+    block = results.get((corner, "block"))
+    model = results.get((corner, "model"))
+    if not block or not model:
+        fail(f"no comparison at {corner}: a session gave no figures")
+        continue
+    say(f"comparing the {corner} model with the block")
+    buses = {base_name(name) for name in ports if "[" in name}
+    model_pins = {name: direction for name, direction in model["PIN"].items()
+                  if name not in buses and name not in SUPPLY_PINS}
+    supplies = sorted(set(model["PIN"]) & set(SUPPLY_PINS))
+    if supplies and corner == CORNERS[0]:
+        notes.append(f"the timing models declare {supplies} as plain input pins, not as pg_pin")
+    absent = sorted(set(ports) - set(model_pins))
+    if absent:
+        fail(f"jaconet_eq_{corner}.lib lacks {len(absent)} ports of the netlist (first {absent[:3]})")
+    extra = sorted(set(model_pins) - set(ports))
+    if extra:
+        fail(f"jaconet_eq_{corner}.lib has {len(extra)} pins that the netlist lacks (first {extra[:3]})")
+    turned = [name for name in sorted(set(ports) & set(model_pins)) if not model_pins[name].startswith(ports[name])]
+    if turned:
+        fail(f"jaconet_eq_{corner}.lib gives {len(turned)} pins another direction than the netlist (first {turned[:3]})")
+    missing_references = [name for name, found in block["REFERENCE"].items() if not found]
+    if missing_references:
+        fail(f"SDC reference pins not in the netlist: {missing_references[:3]}")
+    if len(block["REFERENCE"]) != len(reference_pins):
+        fail(f"block session at {corner} checked {len(block['REFERENCE'])} of {len(reference_pins)} reference pins")
+    for figure in ("input_to_output_paths",):
+        if block["FIGURE"].get(figure) != model["FIGURE"].get(figure):
+            fail(f"{figure} at {corner}: block {block['FIGURE'].get(figure)}, model {model['FIGURE'].get(figure)}")
+    worst = {}
+    misses = {}
+    unmatched = {}
+    compared = 0
+    keys = sorted(key for key in set(block["ARC"]) | set(model["ARC"]) if key[1] not in constant_ports)
+    expected_keys = {(kind, name, edge) for name, direction in ports.items()
+                     if name != "clk" and name not in constant_ports
+                     for kind in (("setup", "hold") if direction == "input" else ("output_late", "output_early"))
+                     for edge in ("rise", "fall")}
+    if set(keys) != expected_keys:
+        fail(f"arc list at {corner} does not cover the ports exactly ({len(keys)} of {len(expected_keys)})")
+    for key in keys:
+        kind, name, edge = key
+        ours = block["ARC"].get(key)
+        theirs = model["ARC"].get(key)
+        if ours is None and theirs is None:
+            continue
+        if ours is None or theirs is None:
+            side = "model" if theirs is None else "block"
+            unmatched.setdefault((kind, side), []).append(f"{name} {edge}")
+            continue
+        compared += 1
+        difference = theirs - ours
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, name, edge, ours, theirs)
+        if kind != "output_early" and abs(difference) > args.tolerance:
+            misses.setdefault(kind, []).append(key)
+    for (kind, side), names in sorted(unmatched.items()):
+        fail(f"{corner} {kind}: {len(names)} arcs that the {side} lacks (first {names[:3]})")
+    for kind, keys_off in sorted(misses.items()):
+        difference, name, edge, ours, theirs = worst[kind]
+        fail(f"{corner} {kind}: {len(keys_off)} arcs off by more than {args.tolerance:.0f} ps, worst {name} {edge} "
+             f"(model {theirs:.1f} ps, block {ours:.1f} ps, {difference:+.1f} ps)")
+    for kind, (difference, name, edge, ours, theirs) in sorted(worst.items()):
+        rows.append((corner, kind, name, edge, ours, theirs, difference))
+    say(f"{corner}: {compared} arcs compared")
+    if "output_early" in worst:
+        gap = worst["output_early"]
+        notes.append(f"{corner}: the model has one clock-to-output value, the late one, which is up to "
+                     f"{gap[0]:+.1f} ps from the block's earliest output change ({gap[1]} {gap[2]})")
+    tree = models.get(corner, {})
+    for bound, figure in (("min", "register_arrival_min_ps"), ("max", "register_arrival_max_ps")):
+        if bound not in tree:
+            fail(f"jaconet_eq_{corner}.lib has no {bound}_clock_tree_path")
+        elif figure not in block["FIGURE"]:
+            fail(f"block session at {corner} gave no {figure}")
+        else:
+            ours = block["FIGURE"][figure]
+            theirs = tree[bound][0]
+            rows.append((corner, f"clock_{bound}", "clk", "rise", ours, theirs, theirs - ours))
+            if abs(theirs - ours) > args.tolerance:
+                fail(f"{corner} {bound} clock tree path: model {theirs:.1f} ps, block registers {ours:.1f} ps")
+
+if rows:
+    print(f"\n{'corner':<6} {'arc':<13} {'worst port':<22} {'edge':<5} {'block ps':>9} {'model ps':>9} {'diff':>7}")
+    for corner, kind, name, edge, ours, theirs, difference in rows:
+        print(f"{corner:<6} {kind:<13} {name:<22} {edge:<5} {ours:9.1f} {theirs:9.1f} {difference:+7.1f}")
+    print(f"tolerance {args.tolerance:.1f} ps\n")
+
+print(f"{'corner':<6} {'arc':<13} {'source':<6} {'least ps':>9} {'most ps':>9}")
+for corner in CORNERS:
+    for kind, part in (("setup", "model"), ("hold", "model"), ("output_late", "model"), ("output_early", "block")):
+        values = [value for (arc, name, edge), value in results.get((corner, part), {}).get("ARC", {}).items()
+                  if arc == kind and value is not None and name not in constant_ports]
+        if values:
+            print(f"{corner:<6} {kind:<13} {part:<6} {min(values):9.1f} {max(values):9.1f}")
+print(f"port arcs from the clk port at {OUTPUT_LOAD_FF:.0f} fF, over every port; "
+      f"the block's own earliest output change for comparison\n")
+
+print(f"{'corner':<8} {'mean arrival ps':>16} {'earliest ps':>12} {'latest ps':>10}")
+for corner in CORNERS[:1] + ["typical"] + CORNERS[1:]:
+    figures = results.get((corner, "block"), {}).get("FIGURE", {})
+    if "mean_arrival_ps" not in figures:
+        fail(f"no insertion delay at {corner}")
+        continue
+    print(f"{corner:<8} {figures['mean_arrival_ps']:16.1f} {figures.get('register_arrival_min_ps', float('nan')):12.1f} "
+          f"{figures.get('register_arrival_max_ps', float('nan')):10.1f}")
+print("insertion delay from clk to the register clock pins; the mean uses the delivered derates\n")
+finish()
