@@ -10,7 +10,9 @@ source flow/constraints/common.sdc
 # Give paths from scan_en ten cycles for setup, and keep their hold check at
 # the launch edge. scan_en only changes between a shift and a capture, at the
 # 10 ns shift clock, so a 937 ps setup check on its tree of some 6,700 pins
-# would only buy buffers and SLVT cells. The shift mode times it in full.
+# would only buy buffers and SLVT cells. Sign-off's modes hold scan_en
+# constant, so the scan_en protocol of the interface document, which the scan
+# shift simulation asserts, is what covers these paths.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
