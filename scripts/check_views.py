@@ -140,6 +140,8 @@ say(f"netlist: {len(ports)} port bits, {sum(1 for d in ports.values() if d == 'i
 say("reading the GDS's structures")
 names = set()
 referenced = set()
+filled = set()
+current = None
 ended = False
 with open(os.path.join(args.views, "jaconet_eq.gds"), "rb") as gds:
     head = gds.read(4)
@@ -147,7 +149,6 @@ with open(os.path.join(args.views, "jaconet_eq.gds"), "rb") as gds:
         fail("jaconet_eq.gds does not start with a GDSII HEADER record")
     else:
         gds.seek(0)
-        last_type = None
         while True:
             header = gds.read(4)
             if len(header) < 4:
@@ -157,7 +158,12 @@ with open(os.path.join(args.views, "jaconet_eq.gds"), "rb") as gds:
                 break
             body = gds.read(length - 4)
             if record_type == 0x06:
-                names.add(body.rstrip(b"\0").decode("ascii", "replace"))
+                current = body.rstrip(b"\0").decode("ascii", "replace")
+                names.add(current)
+            elif record_type in (0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x15, 0x2D) and current:
+                filled.add(current)
+            elif record_type == 0x07:
+                current = None
             elif record_type == 0x12:
                 referenced.add(body.rstrip(b"\0").decode("ascii", "replace"))
             elif record_type == 0x04:
@@ -167,6 +173,10 @@ with open(os.path.join(args.views, "jaconet_eq.gds"), "rb") as gds:
         undefined = sorted(referenced - names)
         if undefined:
             notes.append(f"the GDS places {len(undefined)} structures that it does not define ({undefined[:6]}), "
+                         f"which the chip's GDS merge must supply")
+        empty = sorted(name for name in names - filled if name in referenced)
+        if empty:
+            notes.append(f"the GDS places {len(empty)} empty structures ({empty[:6]}), "
                          f"which the chip's GDS merge must supply")
         if not ended:
             fail("jaconet_eq.gds has no ENDLIB record (truncated)")
