@@ -1,9 +1,9 @@
 # Slew repair ahead of global routing
 
 # repair_design leaves some drivers over the flow's max transition: four
-# INVx1 in the twiddle tables, each driving 22 loads, stay at 283 ps with
-# placement wires and 310 ps with global-route wires at SS, and reached
-# 372 ps once routed. Size every inverter or buffer that drives a slew
+# INVx1 in the twiddle tables, each driving 22 loads, stayed at 283 ps with
+# placement wires and 310 ps with global-route wires at SS under a 270 ps
+# limit, and reached 372 ps once routed. Size every inverter or buffer that drives a slew
 # violator up the drive ladder of its kind until the limit holds.
 set ladders {
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}

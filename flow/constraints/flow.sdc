@@ -16,10 +16,11 @@ source flow/constraints/common.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# Repair slew to 270 ps, 50 ps under the library's 320 ps limit. The
-# placement and global-route estimates read the slew of long nets low: the
-# first routed layout had 112 pins between 320 and 372.5 ps at SS, on drivers
-# of 28 loads that repair took as clean. No fanout limit is set, because a
-# limit of 20 split the DFE's history fanout into two stages of BUFx2 of 90
-# to 100 ps each, ahead of the tap clock gates' enables.
-set_max_transition 270 [current_design]
+# Repair slew to 250 ps, 70 ps under the library's 320 ps limit. Routed
+# wires gave about 1.2 times the slew of the global-route estimate in the
+# first routed layout (310 ps there, 372.5 ps routed, on drivers of 22 loads
+# that repair took as clean), and the long scan links between clock groups
+# reach 266 ps at global route under a 270 ps limit. No fanout limit is set,
+# because a limit of 20 split the DFE's history fanout into two stages of
+# BUFx2 of 90 to 100 ps each, ahead of the tap clock gates' enables.
+set_max_transition 250 [current_design]
