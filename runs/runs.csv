@@ -11,3 +11,6 @@ place_rtl_22234ba,22234ba,detailed placement,77202,9581.1,53.0,0.0,+107.8,0,-14.
 ci_untimed_global_place,22234ba with GPL_TIMING_DRIVEN=0,global placement,78515,9742.0,53.8,0.0,-277.1,-8134.2,-15.2 (ideal clock),0.099 (placement),not run,ci_flow_time.rst
 cts_first,ab9e181,clock tree (stopped in POST_CTS_TCL),78318 (before hold buffers),,,,+84.1,0,+7.5 (both corners after repair),,not run,cts_first.rst
 route_first,22234ba (flow of 66550a4),GDS and whole sign-off,82877 (placed),10151.4,55.7,,+98.0 (SS; sign-off),0,+0.4 (FF; sign-off),0 (global route),0 (router and deck),route_first.rst
+trial_fanout20_hb,22234ba (flow of 74b6a63 with max fanout 20 and HB cells),global route,77509 (placed),,,0.0,+0.2 (global route),0,+7.2 (after the tree),0 (global route),not run,closure_trials.rst
+trial_fanout20_nohb,22234ba (as above without HB cells),clock tree,,,,,+15.6 (after the tree),0,+7.6 (after the tree),,not run,closure_trials.rst
+trial_slew270,22234ba (flow of 82e1a5b),global route,77081 (placed),,,0.0,+29.6 (global route),0,+10.0 (global route),0 (global route),not run,closure_trials.rst
