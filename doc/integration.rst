@@ -1,0 +1,356 @@
+Jaconet-EQ integration guide
+============================
+
+Jaconet-EQ de-embeds and equalizes one input channel of the acquisition ASIC.
+The chip carries four copies, one for each channel. Each copy takes its
+channel's records from the record-memory fabric over a 128-bit AXI4-Stream,
+and returns the equalized records and a status word over a 192-bit
+AXI4-Stream. The block is hardened flat in ASAP7 and runs at 1.067 GHz
+(937 ps) on the fabric's own clock. This guide tells you how to place, supply,
+clock and time the copies, and how to drive them. The ports, packets and
+registers themselves are specified in the interface document.
+
+Every figure names the run that gave it. Layout figures come from the clean
+rebuild of variant ``base``, through two runs named below as the *views
+check* (``make -f Makefile.flow flow-views-check VIEWS_DIR=build/views/base``
+on the views of that rebuild) and the *sign-off run* (``make signoff`` on the
+same rebuild).
+
+Hand-off views
+--------------
+
+``make -f Makefile.flow flow-views VIEWS_DIR=DIR`` writes the views of the
+final layout. Each timing model is written in a session with its corner
+alone, and from the functional constraints without a driving cell on the
+inputs, so that no arc contains the fabric's driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``jaconet_eq.gds``
+     - Layout of the block. The nine memories are placed as empty
+       structures, because the kit has no layout for them.
+     - Chip GDS merge, which must supply the memories' layout
+   * - ``jaconet_eq.lef``
+     - Abstract: outline, signal pins, the M9 supply straps as ``VDD`` and
+       ``VSS`` pins, and obstructions over every layer from M1 to M9
+     - Floorplan and routing
+   * - ``jaconet_eq.v``
+     - Final netlist, flat
+     - Gate-level simulation, flat timing
+   * - ``jaconet_eq.spef``
+     - Extracted parasitics of the final layout
+     - Flat timing, with ``read_spef -path`` for each copy
+   * - ``jaconet_eq.sdc``
+     - Functional constraints of the block (mode ``func``, ``scan_en`` held
+       at 0)
+     - Flat timing of one copy alone
+   * - ``jaconet_eq_slow.lib``, ``jaconet_eq_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - Chip timing, setup at SS and hold at SS and FF
+
+You can check a set of views with ``make -f Makefile.flow flow-views-check
+VIEWS_DIR=DIR``. It reads the LEF and each timing model into a wrapper with
+one copy of the block, and compares every port arc with the block's own
+timing at the same corner (netlist, SPEF and delivered constraints, one
+corner a session). Both sides are taken without derates and uncertainty, as
+the models state their arcs. The tolerance is 10 ps, well under the 25 ps that
+a driving cell would add to every input arc, and above the few picoseconds
+by which the models' load tables depart from the extracted output nets. It
+also holds the LEF to the die, the pin edges and the fabric's pin order, and
+reports the insertion delay at SS, TT and FF.
+
+Placing the copies
+------------------
+
+Each copy is a rectangle of 213.84 x 106.92 um, the outline fixed at RTL
+freeze. All 327 stream pins are on the north edge on M5, at a pitch of
+0.624 um, in the fabric's order from west to east (input data, ``tuser``,
+``tlast``, ``tvalid``, ``tready``, then the output stream). The 19 clock, reset
+and scan pins are on the south edge on M5, at a pitch of 2.016 um, with
+``clk`` at the centre (x = 106.908 um).
+
+Place each copy with its north edge toward its channel's fabric port. R0 and
+MX keep the pins in the fabric's order from west to east, while MY and R180
+reverse it. Place the copies on the M5 track grid, so that the pins stay on
+tracks. The obstructions cover the whole block on M1 to M9, so chip wiring
+runs around the copies, never across them.
+
+The obstructions also cover the pins on their own layer, with no cut-out,
+so your router must reach each pin from outside the block's edge.
+
+Each copy is fed as follows. All its ports are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Connect to
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - north, west part
+     - The record-memory fabric's read stream of the copy's channel
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - north, east part
+     - The fabric's write stream of the same channel, which must take every
+       beat
+   * - ``clk``
+     - south, centre
+     - A leaf of the fabric's controller clock
+   * - ``rst_n``
+     - south
+     - The channel's synchronous reset, timed on ``clk``
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - The chip's scan control and chain ends
+
+Supply
+------
+
+The block has one supply. Its M9 straps are its ``VDD`` and ``VSS`` pins, and
+each strap runs across the whole block. Your grid must land on every strap,
+at points spread along its length, because the block's own drop was analysed
+with every strap held at the supply along its whole length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - M9 straps of ``VDD`` and of ``VSS``
+     - {{figure:supply_straps}} each, {{figure:strap_width_um}} um wide,
+       at a {{figure:strap_pitch_um}} um pitch
+     - views check
+   * - Static drop inside the block, ``VDD`` / ``VSS``, workload at TT
+     - {{figure:ir_drop_vdd_pct}} / {{figure:ir_drop_vss_pct}} % (limit 3%)
+     - sign-off run
+   * - Workload power of one copy at TT
+     - {{figure:power_tt_mw}} mW, of which memories {{figure:power_tt_macros_mw}} mW
+     - sign-off run
+
+The 3% limit covers the block alone, from its straps to its cells. The drop
+of your grid up to the straps adds to it, so the sum at the block's cells is
+what you must budget for. The drop and the power are estimates, because the
+memories' power is their typical Liberty figure plus the added power that the
+specification states for each memory type (3 mW for each two-port register
+file, 1.5 mW for each single-port memory).
+
+Clock
+-----
+
+``clk`` is the fabric's LPDDR5X-8533 controller clock at 1.067 GHz, so the
+stream ports need no crossing. During a scan shift the same pin runs at
+100 MHz. One tree is built inside the block from ``clk``. Each copy needs its
+own leaf of your tree, with the insertion delay below taken into account.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Run
+   * - SS
+     - {{figure:insertion_mean_ss_ps}}
+     - {{figure:insertion_min_ss_ps}}
+     - {{figure:insertion_max_ss_ps}}
+     - views check
+   * - TT
+     - {{figure:insertion_mean_tt_ps}}
+     - {{figure:insertion_min_tt_ps}}
+     - {{figure:insertion_max_tt_ps}}
+     - views check
+   * - FF
+     - {{figure:insertion_mean_ff_ps}}
+     - {{figure:insertion_min_ff_ps}}
+     - {{figure:insertion_max_ff_ps}}
+     - views check
+
+All times count from the ``clk`` pin. The mean takes the block's 5% derates,
+as its constraints do, and the earliest and latest arrivals are taken without
+them, as the timing models state them (``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``). The ``clk`` pin loads your leaf with
+{{figure:clk_pin_cap_ff}} fF (views check).
+
+The block's port budgets count from the mean arrival at its registers, not
+from the ``clk`` pin. An input delay of 420 ps therefore means that the data
+must be stable at the pin 420 ps after the clock reaches the block's
+registers, and an output delay of 375 ps leaves your side 375 ps before the
+next such edge. If you balance the fabric's port registers to the mean
+arrival above, the budgets become those registers' own budgets. The budgets
+are listed in the interface document, section Timing budgets.
+
+Timing the copies at chip level
+-------------------------------
+
+Time each copy with its timing model and a propagated clock. With an ideal
+clock, OpenSTA takes the model's clock-tree path as already balanced and moves
+every arc by it. The port arcs, counted from the ``clk`` pin with 4 fF on
+each output, span these ranges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Setup at the inputs
+     - {{figure:setup_ss_least_ps}} to {{figure:setup_ss_most_ps}}
+     - {{figure:setup_ff_least_ps}} to {{figure:setup_ff_most_ps}}
+     - views check
+   * - Hold at the inputs
+     - {{figure:hold_ss_least_ps}} to {{figure:hold_ss_most_ps}}
+     - {{figure:hold_ff_least_ps}} to {{figure:hold_ff_most_ps}}
+     - views check
+   * - Clock to output, as the model states it
+     - {{figure:output_ss_least_ps}} to {{figure:output_ss_most_ps}}
+     - {{figure:output_ff_least_ps}} to {{figure:output_ff_most_ps}}
+     - views check
+   * - Earliest output change, in the block's own timing
+     - {{figure:output_early_ss_least_ps}} to {{figure:output_early_ss_most_ps}}
+     - {{figure:output_early_ff_least_ps}} to {{figure:output_early_ff_most_ps}}
+     - views check
+
+A timing model holds one clock-to-output value for each output and edge,
+the latest. The block's outputs can change up to
+{{figure:output_early_gap_ff_ps}} ps earlier at FF (views check), so add that
+much hold margin to paths that start at the block's outputs. The models
+leave out the paths inside the block, so time the chip flat once, with
+``jaconet_eq.v`` and ``jaconet_eq.spef`` for each copy, before you release
+it.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, with a budget of 470 ps. It is
+registered near its pin and then once more in each unit. If ``rst_n`` is low
+in cycles r to s, ``s_axis_tready`` is low from r + 1 to s + 3 and high from
+s + 4, so no word is accepted while the logic behind the port is in reset. A
+word that you offer in the first cycle after the reset waits, and is accepted
+normally as the first word of a packet. ``m_axis_tvalid`` is low in the cycle
+after any cycle with ``rst_n`` low.
+
+A reset during a record abandons the record. No further beat of it is
+presented, and no status word. The registers return to their reset values,
+and the response memory keeps its contents. The response memory has no reset,
+so after power-up you must load the whole response before the first record.
+
+Records and configuration packets
+---------------------------------
+
+The fabric sends packets. ``s_axis_tuser`` on a packet's first word tells a
+record (low) from a configuration packet (high), and ``s_axis_tlast`` ends
+the packet. A record word carries 16 samples of 8 bits, and a record holds
+from 1 to 2\ :sup:`28` words.
+
+The block takes one sample a cycle, so you may offer at most T/16 + 4 words in
+any T cycles of a record. The four words of the input buffer absorb the burst.
+A late word only stalls the block, and the output comes later but unchanged.
+If you offer more, ``tready`` falls until a word leaves the buffer, no word is
+lost, and the status word reports ``rate_exceeded``.
+
+``s_axis_tready`` falls in the cycle after the record's last word is accepted,
+and stays low while the block flushes the record, about one latency plus up to
+one frame (256 cycles). The block presents one output word for each input
+word, with ``m_axis_tlast`` on the last, then the status word with
+``m_axis_tuser`` and ``m_axis_tlast`` high. The output has no ``tready``, so
+the fabric must take every beat in the cycle in which ``m_axis_tvalid`` is
+high.
+
+A configuration packet is taken only between records and is applied in full
+before the next record starts. Each word is one command: a register write
+(0x01) sets the DFE phase, adaptation, step, slicer levels, error limit or
+initial taps, and a response write (0x02) loads four bins of the spectral
+response and takes four cycles. The host must load a response that meets the
+host response contract of the interface document (real impulse response, at
+most N/2 + 1 taps, peak gain at most 1). The command fields, the register map
+and the status word are in the interface document, sections Configuration
+packets and Status word.
+
+Scan
+----
+
+Each copy has eight chains, chain c running from ``scan_in[c]`` to
+``scan_out[c]``. The chain order is in ``scan_chains.txt``, which the flow
+writes next to the final database. Each scan flop passes its data inverted,
+so a chain of odd length inverts ``scan_in`` at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Chain lengths
+     - {{figure:scan_chain_lengths}} flops
+     - ``scan_chains.txt`` of the rebuild
+   * - Shift through every chain
+     - {{figure:scan_shift_result}}
+     - ``scripts/scan_shift.sh`` on the rebuild's final database
+
+Shift with ``scan_en`` high at up to 100 MHz. While it is high, every clock
+gate is open and no memory is written, so a shift leaves the memories as they
+were. ``scan_en`` may change only between the last shift of a pattern and its
+capture, and between the capture and the first shift of the next pattern.
+After each change, ``clk`` must have no rising edge for at least 8.9 ns. At
+the 10 ns shift period you therefore change ``scan_en`` within 1.1 ns after a
+rising edge, and before a capture at 937 ps you stop the clock for that time.
+In functional operation you must hold ``scan_en`` at 0, which is how the
+delivered constraints and timing models take it.
+
+Latency and throughput
+----------------------
+
+Latency runs from the cycle that accepts the word holding a record's first
+sample to the cycle that presents the word holding its first equalized sample.
+With no input stall it is the same on every record. These figures come from
+simulations of the frozen RTL, which every layout of the block shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+     - Run
+   * - Latency, transform length 256 (as laid out)
+     - 848 cycles
+     - 709 cycles
+     - testbench, in the run *First routed layout and whole sign-off run*
+   * - Latency, length 128
+     - 424 cycles
+     - 387 cycles
+     - ``scripts/latency_lengths.sh`` at commit ab9e181
+   * - Latency, length 512
+     - 1,696 cycles
+     - 1,357 cycles
+     - ``scripts/latency_lengths.sh`` at commit ab9e181
+   * - Record overhead, workload of 16,384 samples
+     - 848 cycles
+     - 693 cycles (17,077 cycles for the record)
+     - testbench, in the run *First routed layout and whole sign-off run*
+
+The block takes one sample a cycle, so a record of S samples takes about
+S cycles plus the overhead above, and a 2\ :sup:`20`-sample record about
+1.05 million cycles.
+
+Estimates
+---------
+
+The memories are the kit's abstract models. They have one typical Liberty
+view and no layout. These figures therefore rest on them and are estimates:
+
+* every timing figure of a path that starts or ends at a memory, which the
+  block's constraints derate by 10% in place of slow and fast views (no port
+  arc passes a memory, since every port has a register at the pin),
+* the workload power and the static drop, which take the memories' typical
+  power plus the specification's added power for each memory type, and
+* the DRC and LVS results, which see each memory only as an empty
+  structure.
