@@ -16,11 +16,11 @@ source flow/constraints/common.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
-# Repair slew to 250 ps, 70 ps under the library's 320 ps limit. Routed
-# wires gave about 1.2 times the slew of the global-route estimate in the
-# first routed layout (310 ps there, 372.5 ps routed, on drivers of 22 loads
-# that repair took as clean), and the long scan links between clock groups
-# reach 266 ps at global route under a 270 ps limit. No fanout limit is set,
-# because a limit of 20 split the DFE's history fanout into two stages of
-# BUFx2 of 90 to 100 ps each, ahead of the tap clock gates' enables.
+# Repair slew to 250 ps, 70 ps under the library's 320 ps limit. The
+# twiddle tables' inverters read 310 ps with global-route wires in a trial of
+# this flow and reached 372.5 ps routed in the first layout, a ratio of about
+# 1.2, and the long scan links between clock groups reach 266 ps at global
+# route under a 270 ps limit. No fanout limit is set, because a limit of 20
+# split the DFE's history fanout into two stages of BUFx2 of 90 to 100 ps
+# each, ahead of the tap clock gates' enables.
 set_max_transition 250 [current_design]
