@@ -31,8 +31,9 @@ inputs, so that no arc contains the fabric's driver.
      - Contents
      - Use
    * - ``jaconet_eq.gds``
-     - Layout of the block. The nine memories are placed as empty
-       structures, because the kit has no layout for them.
+     - Layout of the block. The nine memories are placed as references to
+       six structures that the file does not define, because the kit has no
+       layout for them.
      - Chip GDS merge, which must supply the memories' layout
    * - ``jaconet_eq.lef``
      - Abstract: outline, signal pins, the M9 supply straps as ``VDD`` and
@@ -352,5 +353,4 @@ view and no layout. These figures therefore rest on them and are estimates:
   arc passes a memory, since every port has a register at the pin),
 * the workload power and the static drop, which take the memories' typical
   power plus the specification's added power for each memory type, and
-* the DRC and LVS results, which see each memory only as an empty
-  structure.
+* the DRC and LVS results, which see no layout inside the memories.
