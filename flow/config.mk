@@ -48,7 +48,10 @@ export POST_GLOBAL_PLACE_TCL   = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL   = flow/repair_place.tcl
 export SCAN_CHAINS             = 8
 export SCAN_CHAIN_FILE         = $(RESULTS_DIR)/scan_chains.txt
-export HOLD_SLACK_MARGIN       = 10
+# Repair hold to 25 ps. With 10 ps, the routed layout missed hold by 4.8 ps
+# at SS on a scan input's port path, whose budget follows the mean clock
+# arrival that routing moves, and by 0.7 ps at FF on a memory's write data.
+export HOLD_SLACK_MARGIN       = 25
 export SETUP_SLACK_MARGIN      = 0
 
 # Clock tree, routing and final report

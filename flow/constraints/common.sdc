@@ -10,12 +10,13 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Port drivers and loads
-# The hand-off timing views are written without the driving cell, which the
-# timing model would otherwise count into every arc from an input.
+# The hand-off timing views are written without the driving cell and the
+# output load, which the timing model would otherwise count into every arc
+# from an input and to an output, and the chip then counts again.
 if { ![info exists ::views_without_driver] || !$::views_without_driver } {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+  set_load 4 [all_outputs]
 }
-set_load 4 [all_outputs]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
