@@ -14,3 +14,4 @@ route_first,22234ba (flow of 66550a4),GDS and whole sign-off,82877 (placed),1015
 trial_fanout20_hb,22234ba (flow of 74b6a63 with max fanout 20 and HB cells),global route,77509 (placed),,,0.0,+0.2 (global route),0,+7.2 (after the tree),0 (global route),not run,closure_trials.rst
 trial_fanout20_nohb,22234ba (as above without HB cells),clock tree,,,,,+15.6 (after the tree),0,+7.6 (after the tree),,not run,closure_trials.rst
 trial_slew270,22234ba (flow of 82e1a5b),global route,77081 (placed),,,0.0,+29.6 (global route),0,+10.0 (global route),0 (global route),not run,closure_trials.rst
+clean_rebuild_1,22234ba (flow of 9829e2d),GDS and whole sign-off (clean clone),80674 (placed),10033.7,55.1,0.23,+71.3 (SS; sign-off),0,-4.8 (SS; sign-off),0 (global route),0 (router and deck),clean_rebuild_1.rst
