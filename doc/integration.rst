@@ -11,7 +11,8 @@ clock and time the copies, and how to drive them. The ports, packets and
 registers themselves are specified in the interface document.
 
 Every figure names the run that gave it. Layout figures come from the clean
-rebuild of variant ``base``, through two runs named below as the *views
+rebuild of variant ``base`` at commit d26294f (run record *Second clean
+rebuild and whole sign-off*), through two runs named below as the *views
 check* (``make -f Makefile.flow flow-views-check VIEWS_DIR=build/views/base``
 on the views of that rebuild) and the *sign-off run* (``make signoff`` on the
 same rebuild).
@@ -124,14 +125,14 @@ with every strap held at the supply along its whole length.
      - Value
      - Run
    * - M9 straps of ``VDD`` and of ``VSS``
-     - {{figure:supply_straps}} each, {{figure:strap_width_um}} um wide,
-       at a {{figure:strap_pitch_um}} um pitch
+     - 39 each, 1.6 um wide,
+       at a 5.4 um pitch
      - views check
    * - Static drop inside the block, ``VDD`` / ``VSS``, workload at TT
-     - {{figure:ir_drop_vdd_pct}} / {{figure:ir_drop_vss_pct}} % (limit 3%)
+     - 1.41 / 1.15 % (limit 3%)
      - sign-off run
    * - Workload power of one copy at TT
-     - {{figure:power_tt_mw}} mW, of which memories {{figure:power_tt_macros_mw}} mW
+     - 103.6 mW, of which memories 66.8 mW
      - sign-off run
 
 The 3% limit covers the block alone, from its straps to its cells. The drop
@@ -158,26 +159,26 @@ own leaf of your tree, with the insertion delay below taken into account.
      - Latest (ps)
      - Run
    * - SS
-     - {{figure:insertion_mean_ss_ps}}
-     - {{figure:insertion_min_ss_ps}}
-     - {{figure:insertion_max_ss_ps}}
+     - 231.0
+     - 185.8
+     - 315.3
      - views check
    * - TT
-     - {{figure:insertion_mean_tt_ps}}
-     - {{figure:insertion_min_tt_ps}}
-     - {{figure:insertion_max_tt_ps}}
+     - 174.7
+     - 140.2
+     - 241.9
      - views check
    * - FF
-     - {{figure:insertion_mean_ff_ps}}
-     - {{figure:insertion_min_ff_ps}}
-     - {{figure:insertion_max_ff_ps}}
+     - 143.2
+     - 114.5
+     - 201.0
      - views check
 
 All times count from the ``clk`` pin. The mean takes the block's 5% derates,
 as its constraints do, and the earliest and latest arrivals are taken without
 them, as the timing models state them (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``). The ``clk`` pin loads your leaf with
-{{figure:clk_pin_cap_ff}} fF (views check).
+10.64 fF (views check).
 
 The block's port budgets count from the mean arrival at its registers, not
 from the ``clk`` pin. An input delay of 420 ps therefore means that the data
@@ -203,25 +204,25 @@ each output, span these ranges.
      - FF (ps)
      - Run
    * - Setup at the inputs
-     - {{figure:setup_ss_least_ps}} to {{figure:setup_ss_most_ps}}
-     - {{figure:setup_ff_least_ps}} to {{figure:setup_ff_most_ps}}
+     - -120.3 to 48.1
+     - -72.9 to 15.3
      - views check
    * - Hold at the inputs
-     - {{figure:hold_ss_least_ps}} to {{figure:hold_ss_most_ps}}
-     - {{figure:hold_ff_least_ps}} to {{figure:hold_ff_most_ps}}
+     - 52.4 to 168.7
+     - 44.1 to 96.3
      - views check
    * - Clock to output, as the model states it
-     - {{figure:output_ss_least_ps}} to {{figure:output_ss_most_ps}}
-     - {{figure:output_ff_least_ps}} to {{figure:output_ff_most_ps}}
+     - 320.5 to 488.5
+     - 188.7 to 273.6
      - views check
    * - Earliest output change, in the block's own timing
-     - {{figure:output_early_ss_least_ps}} to {{figure:output_early_ss_most_ps}}
-     - {{figure:output_early_ff_least_ps}} to {{figure:output_early_ff_most_ps}}
+     - 301.7 to 472.0
+     - 179.6 to 263.7
      - views check
 
 A timing model holds one clock-to-output value for each output and edge,
 the latest. The block's outputs can change up to
-{{figure:output_early_gap_ff_ps}} ps earlier at FF (views check), so add that
+11.6 ps earlier at FF (views check), so add that
 much hold margin to paths that start at the block's outputs. The models
 leave out the paths inside the block, so time the chip flat once, with
 ``jaconet_eq.v`` and ``jaconet_eq.spef`` for each copy, before you release
@@ -290,10 +291,10 @@ so a chain of odd length inverts ``scan_in`` at ``scan_out``.
      - Value
      - Run
    * - Chain lengths
-     - {{figure:scan_chain_lengths}} flops
+     - 840 (chains 0 and 4) and 841 flops
      - ``scan_chains.txt`` of the rebuild
    * - Shift through every chain
-     - {{figure:scan_shift_result}}
+     - 0 errors in every chain (``SCAN PASS``)
      - ``scripts/scan_shift.sh`` on the rebuild's final database
 
 Shift with ``scan_en`` high at up to 100 MHz. While it is high, every clock
@@ -324,19 +325,19 @@ simulations of the frozen RTL, which every layout of the block shares.
    * - Latency, transform length 256 (as laid out)
      - 848 cycles
      - 709 cycles
-     - testbench, in the run *First routed layout and whole sign-off run*
+     - testbench, in the sign-off run
    * - Latency, length 128
      - 424 cycles
      - 387 cycles
-     - ``scripts/latency_lengths.sh`` at commit ab9e181
+     - ``scripts/latency_lengths.sh`` in ``make signoff`` of the rebuild
    * - Latency, length 512
      - 1,696 cycles
      - 1,357 cycles
-     - ``scripts/latency_lengths.sh`` at commit ab9e181
+     - ``scripts/latency_lengths.sh`` in ``make signoff`` of the rebuild
    * - Record overhead, workload of 16,384 samples
      - 848 cycles
      - 693 cycles (17,077 cycles for the record)
-     - testbench, in the run *First routed layout and whole sign-off run*
+     - testbench, in the sign-off run
 
 The block takes one sample a cycle, so a record of S samples takes about
 S cycles plus the overhead above, and a 2\ :sup:`20`-sample record about

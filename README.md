@@ -8,65 +8,76 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 12-bit samples over AXI4-Stream. It is one flat ASAP7 block clocked at
 1.067 GHz (937 ps) with nine SRAM macros.
 
-![Routed layout](runs/routed.png)
+![Final layout, coloured by unit](runs/layout.png)
 
 ## Status
 
-The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
-unchanged since); the frozen netlist has 77,557 cells and gives a die of
-213.84 x 106.92 um (22,863.8 um2) at 54% starting utilization, counted with
-every flop as a scan flop and the clock gates and taps included. One level:
-the block is flat, so timing across a hierarchy of layouts does not apply.
+**SIGNOFF PASS.** The layout is signed off: `signoff run
+signoff/jaconet_eq.toml` gave SIGNOFF PASS (28 checks passed, 6 not
+applicable) on the clean rebuild of commit d26294f, with the configuration,
+the empty pending list and the record of commit 9bc0697 (`runs/clean_rebuild_2.rst`,
+excerpt `runs/signoff_excerpt.txt`). In that fresh clone `lock` read N/A,
+since the lock lies outside the clone; in this checkout it passes.
 
-The block is **not signed off**. A routed GDS exists (flow variant
-`cts_trial`, the placed database of the frozen RTL taken through the clock
-tree, routing, fill and GDS with the flow files of commit 66550a4), and the
-whole sign-off ran on it in both modes at every corner: verdict FAIL, 25
-checks passed, `electrical`, `ir`, `rtl` and `record` failed
-(`runs/route_first.rst`, excerpt `runs/signoff_routed_excerpt.txt`). Every
-miss stands in `signoff/pending`. Figures below are from that run unless a
-row says otherwise.
+The figures below come from `make signoff` run in a fresh
+clone of commit d26294f with an empty `build/` and an empty HOME (4,634 s,
+`runs/clean_rebuild_2.rst`, excerpt `runs/signoff_excerpt.txt`): every check
+passed and only `record` was open, since `runs/signoff.csv` did not exist yet.
+A run with `--record` on the same layout wrote `runs/signoff.csv`. Later
+commits change documents, comments, the pending list, the record and the
+removed ECO stage only, none of which the layout reads. The project's own checks of the final layout all passed in that run.
+
+The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
+unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
+freeze at 54% starting utilization with every flop counted as a scan flop and
+the clock gates and taps included. There is one level: the block is flat, so
+timing across a hierarchy of layouts does not apply.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period | 937 ps | setup slack +98.0 ps at SS, +210.4 at TT, +259.7 at FF; hold +16.7 / +9.8 / +0.4 ps | whole sign-off, `runs/route_first.rst` |
-| Scan shift timing (mode shift, 10 ns) | met | setup +7.79 ns at SS, hold as in func | whole sign-off |
-| Clock tree | slew at most 60 ps, port skew at most 46.9 ps | 30.3 ps, 28.9 ps; latency 260 ps, skew 64 ps at SS | whole sign-off |
-| Slew at SS | at most 320 ps | **112 pins over, worst 372.5 ps** (pending) | whole sign-off |
-| Static IR drop | at most 3% per rail | **5.86% VDD, 5.94% VSS** (pending) | whole sign-off |
-| Power, workload at TT | (reported) | 102.3 mW, of which macros 66.8 | whole sign-off |
-| Routing and DRC | clean | 0 opens, shorts and router violations; deck clean on 49 of 242 windows | whole sign-off |
-| Netlist against RTL | proved | final = synthesized (proved); **RTL comparison leaves 614 registers and `m_axis_tuser` open** (pending) | whole sign-off |
-| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | whole sign-off (bench) |
-| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | whole sign-off (bench) |
-| Latency at N = 128 and 512 | 424 and 1,696 cycles | 387 and 1,357 cycles | `scripts/latency_lengths.sh` (commit ab9e181) |
-| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | whole sign-off |
-| Scan | eight chains, shifted | 8 chains of 837/838 flops; shift simulation passes on the final netlist (0 errors, no memory write with `scan_en` high) | `scripts/scan_shift.sh` on `cts_trial/6_final.odb` |
-| SLVT share | at most 32% of cells | 0% after placement | `scripts/check_slvt.py` (placed, commit ab9e181) |
-| Utilization | 54% start | 53.8% start, 55.7% routed (cells, taps and macros) | whole sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 77,557 synthesized, 82,877 placed after the tree and repair | whole sign-off |
+| Clock period | 937 ps | setup slack +68.9 ps at SS, +196.8 at TT, +248.7 at FF | sign-off |
+| Hold | met at every corner, both modes | +26.8 ps at SS, +16.8 at TT, +8.1 at FF | sign-off |
+| Scan shift timing (mode shift, 10 ns) | met | setup +7.73 ns at SS, hold as in func | sign-off |
+| Clock tree | clock slew at most 60 ps, port skew at most 46.9 ps | 27.5 ps, 26.9 ps; latency 252.5 ps, skew 57.9 ps at SS | sign-off |
+| Slew and capacitance at SS | at most 320 ps, Liberty's capacitance | worst 229.8 ps, 13.1 fF of 23.0; no pin over | sign-off |
+| Static IR drop | at most 3% per rail | 1.41% VDD (9.9 mV), 1.15% VSS (8.0 mV) | sign-off |
+| Power, workload at TT | (reported) | 103.6 mW, of which macros 66.8 (estimate: typical-only memory models) | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows; metal traced clean to every pin | sign-off |
+| Netlist against RTL and synthesis | equal | both shown equal; 4 of 21,358 RTL compare points rest on random runs | sign-off |
+| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | sign-off (bench) |
+| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | sign-off (bench) |
+| Latency at N = 128 and 512 | at most 424 and 1,696 cycles | 387 and 1,357 cycles | `scripts/latency_lengths.sh` in `make signoff` |
+| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | sign-off |
+| Scan | eight chains, shifted | 8 chains of 840/841 flops; shift passes through every chain (0 errors); a `scan_en` change 8.8 ns before an edge fails as it must | `scripts/scan_shift.sh` in `make signoff` |
+| Reset | no control output unknown after reset | outputs known 3 cycles into an 8-cycle reset | `scripts/reset_xcheck.sh` in `make signoff` |
+| SLVT share | at most 32% of cells | 0.20% (182 of 89,572) | `scripts/check_slvt.py` in `make signoff` |
+| Utilization | 54% start | 53.7% start, 58.1% final (cells, taps and macros over the core) | `scripts/check_floorplan.py` in `make signoff` |
+| Pins and macros | pin sides and order, macro orientation | north stream pins in the fabric's order, south clock, reset and scan pins, `clk` at 106.908 um; macros face their logic | `scripts/check_floorplan.py` in `make signoff` |
+| Die | 213.84 x 106.92 um | 213.84 x 106.92 um, 22,863.8 um2 | sign-off (goals) |
+| Cells | about 50,000 (ceiling 100,000) | 77,462 synthesized, 89,563 placed | sign-off |
+| Hand-off views | read back | timing models within 10 ps of the block at SS and FF; LEF, SDC, SPEF, GDS read | `make -f Makefile.flow flow-views-check` on the views of this layout |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | The specification (with floorplan and clocking), the interface, the design review table |
+| `doc/` | The specification (with floorplan, grid and clocking), the interface, the integration guide, the design review table |
 | `rtl/` | SystemVerilog, one module per file; `twiddle_rom.sv` is generated by `scripts/gen_twiddle_rom.py` |
 | `sim/macros/` | Behavioural models of the six macro types, with the kit's pins and read rule |
 | `model/` | The bit-exact reference model, its checks and the vector generator |
 | `tb/` | The block testbench that sign-off runs |
-| `tests/` | Generated vectors, unit testbenches, the latency and reset scripts' benches, own test inputs |
-| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks, Python floorplan scripts and the SDC of each mode |
-| `signoff/` | The sign-off configuration and the specification's locked limits |
-| `runs/` | The run table, a record of each run that decided something, and the layout picture |
+| `tests/` | Test inputs the project writes (`tests/cases/`, with the generated vectors), unit testbenches, the latency, reset, scan and formal benches |
+| `flow/` | OpenROAD-flow-scripts settings by stage, Tcl hooks, Python floorplan scripts and the SDC of each mode |
+| `signoff/` | The sign-off configuration, the specification's locked limits and the pending list |
+| `runs/` | The run table, a record of each run that decided something, report excerpts and the layout picture |
 | `scripts/` | The project's own checks and generators |
 
 ## Tools
 
 The build needs the installed `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog and Python 3 with NumPy. Only the ASAP7
-kit of the flow is used.
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys and Python 3 with NumPy. Only
+the ASAP7 kit of the flow is used.
 
 ## Test command
 
@@ -74,40 +85,50 @@ kit of the flow is used.
 make test
 ```
 
-This regenerates the vectors and checks that they equal the committed ones,
-runs the model's checks, runs `signoff run signoff/jaconet_eq.toml --only
-lock,design,bench,coverage,mutants`, the latency script at lengths 128 and 512
-and the four-state reset check, then runs the flow through global placement
-and holds the placed design to its constraints and floorplan (`signoff run
---early` and `scripts/check_floorplan.py`). `.ci/run` calls it. It takes about
-30 minutes, of which the flow is about 19 (`runs/ci_flow_time.rst`), so it is
-over the 20 minutes aimed at.
+This runs two parts side by side, each with its own log under `build/ci/`.
+The RTL part regenerates the vectors and checks that they equal the committed
+ones, runs the model's checks, runs `signoff run signoff/jaconet_eq.toml
+--only lock,design,bench,coverage,mutants`, the latency script at lengths 128
+and 512 and the four-state reset check. The flow part runs the flow through
+global placement and holds the placed design to its constraints and floorplan
+(`signoff run --early` and `scripts/check_floorplan.py`). `.ci/run` calls it.
+In a fresh clone with an empty HOME it passed in 10 min 31 s, but on 4 cores
+with the thread counts lowered to 2, so CI's own time is not yet measured.
 
 `make signoff` builds the layout of variant `base` from the committed files
-to GDS (about two and a half hours at 8 threads), then runs `signoff run
-signoff/jaconet_eq.toml` whole and the project's own checks of the final
-layout: floorplan, pins, macros and utilization (`scripts/check_floorplan.py`),
-the SLVT share, the scan shift through every chain, the four-state reset check
-and the latency at lengths 128 and 512. `make -f Makefile.flow flow-views`
-writes the hand-off views, and `flow-eco` the ECO variant.
+to GDS at 8 threads, then runs the project's own checks of
+the final layout and `signoff run signoff/jaconet_eq.toml` whole: floorplan,
+pins, macros and utilization (`scripts/check_floorplan.py`), the SLVT share,
+the scan shift through every chain (with a `scan_en` change that breaks the
+protocol, which must fail), the four-state reset check and the latency at
+lengths 128 and 512. It fails if any step fails. In the clean rebuild the
+whole target took 4,634 s, of which detailed route about 33 minutes and
+24 GB.
 
-Other scripts: `scripts/scan_shift.sh DATABASE CHAINS` (scan shift through
-every chain, about 7 minutes), `scripts/check_slvt.py`, `make unit` (unit
-testbenches), and `make -f Makefile.flow flow-place flow-check flow-paths`.
+Other targets and scripts:
+
+| Command | What it does |
+|---|---|
+| `make -f Makefile.flow flow-grid` | Static drop of the floorplan's grid at the workload's power, against a 2% budget |
+| `make -f Makefile.flow flow-views VIEWS_DIR=DIR` | Hand-off views: GDS, abstract LEF, netlist, SDC, SPEF, Liberty at SS and FF |
+| `make -f Makefile.flow flow-views-check VIEWS_DIR=DIR` | Reads the views back and compares the timing models with the block |
+| `scripts/scan_shift.sh DATABASE CHAINS` | Scan shift through every chain on a netlist from a database |
+| `scripts/prove_status_ready.sh` | Formal proof that mutant 97 is equivalent |
+| `make unit` | Unit testbenches |
 
 ## Open items
 
-Every item below is open. None is waived.
+Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Slew at SS, scan port buffers | 112 pins over 320 ps (four INVx1 drivers of 28 loads in the twiddle tables) and eight unbuffered `scan_out` ports. `make -f Makefile.flow flow-eco` (`flow/eco.tcl`) upsizes the four drivers, buffers the ports and renames the memory clock buffers. Its detailed route stopped twice with DRT-1231 (flop SE pins without an access point), once with only the changed nets' wires destroyed and once with every net within 3 um of a changed cell (1,515 wires); it has no routed result yet |
-| Static IR drop | 5.9% against 3% at the south-east register file; the grid needs strengthening over the macros and corners, which means a new floorplan run |
-| Netlist against the RTL | `rtl` leaves 614 registers and `m_axis_tuser` unshown, although the final netlist is proved equal to the synthesized one and the bench passes on both netlists; cause not found |
-| Record | `runs/signoff.csv` not written |
-| Clean rebuild | A rebuild of variant `base` from synthesis reproduced the netlist, the placement and the first detailed-route iteration of `cts_trial` exactly, and was stopped there; `make signoff` has not run end to end |
-| Hand-off views | `flow-views` wrote GDS, abstract LEF, netlist, SDC, SPEF and Liberty at SS and FF (one corner a session, no input driver) for the layout before the ECO; the SPEF of that layout does not name the nine memory clock buffers in a way OpenSTA reads back (fixed by the ECO) |
-| Flow SDC multicycle on `scan_en` | Ten cycles in the flow's SDC only; sign-off's func mode holds `scan_en` at 0 and its shift mode times every `scan_en` path single-cycle at 10 ns. No testbench assertion yet |
-| Mutants | Survivor 97 (`dfe.sv`, `status_ready` reset branch) remains; shown equivalent with `scan_en` low by trace comparison only |
-| Cell count | 77,557 cells against the estimate of about 50,000; the complex multipliers (about 4,600 cells each) dominate |
-| CI time | About 30 minutes against the 20 aimed at |
+| Clean sign-off in one step | SIGNOFF PASS came from a whole run on the layout that `make signoff` built in a fresh clone, after the record was committed; one `make signoff` from a clean checkout of a commit that holds the record has not been run, and neither has `signoff run --release` |
+| Hold cells | The 25 ps hold margin that closed hold took hold repair after the tree from 2,284 to 11,140 cells (about 11% of the placed cells) for two endpoints that missed by 4.8 and 0.7 ps with 10 ps. A margin for the input ports alone, on a global margin near 10 ps, has not been run (`runs/clean_rebuild_2.rst`) |
+| Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
+| DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean; the other windows have not been checked |
+| Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
+| Hand-off views | The LEF's obstructions cover every pin with no cut-out, `clk` is `USE SIGNAL`, the Liberty models list VDD and VSS as plain pins, and each output has one clock-to-output value, the late one (up to 23.5 ps later than the earliest change at SS); the integration guide states the hold margin to add |
+| CI time | `.ci/run` passed in 10 min 31 s in a fresh clone, but on 4 cores with thread counts of 2; its time on CI's machine with the default counts is not measured |
+| Lock in a fresh clone | Outside this checkout's parent folder `lock` has nothing to compare and reads N/A; in this checkout `signoff run --only lock` passes (2 of 2 items) |
+| Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Release 1.0 | Not made: no release commit, views not published, no release run |
