@@ -92,8 +92,8 @@ ones, runs the model's checks, runs `signoff run signoff/jaconet_eq.toml
 and 512 and the four-state reset check. The flow part runs the flow through
 global placement and holds the placed design to its constraints and floorplan
 (`signoff run --early` and `scripts/check_floorplan.py`). `.ci/run` calls it.
-In a fresh clone with an empty HOME it passed in 10 min 31 s, but on 4 cores
-with the thread counts lowered to 2, so CI's own time is not yet measured.
+In a fresh clone of commit d096291 with an empty HOME it passed in 747 s
+(RTL part 219 s, flow part 747 s) with the default thread counts.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of
@@ -128,7 +128,7 @@ Nothing below is waived.
 | DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean; the other windows have not been checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
 | Hand-off views | The LEF's obstructions cover every pin with no cut-out, `clk` is `USE SIGNAL`, the Liberty models list VDD and VSS as plain pins, and each output has one clock-to-output value, the late one (up to 23.5 ps later than the earliest change at SS); the integration guide states the hold margin to add |
-| CI time | `.ci/run` passed in 10 min 31 s in a fresh clone, but on 4 cores with thread counts of 2; its time on CI's machine with the default counts is not measured |
+| CI time | `.ci/run` passed in 747 s in a fresh clone of d096291 on this machine (15 cores); its time on CI's own machine is not measured |
 | Lock in a fresh clone | Outside this checkout's parent folder `lock` has nothing to compare and reads N/A; in this checkout `signoff run --only lock` passes (2 of 2 items) |
 | Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
 | Release 1.0 | Not made: no release commit, views not published, no release run |
