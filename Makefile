@@ -4,7 +4,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 CONFIG  = signoff/jaconet_eq.toml
 
-.PHONY: all test test-rtl ci vectors model-check unit bench latency xcheck signoff clean
+.PHONY: all test test-rtl ci vectors model-check unit bench latency xcheck signoff views clean
 
 all: test
 
@@ -53,6 +53,13 @@ signoff:
 	bash scripts/latency_lengths.sh || status=1; \
 	signoff run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --out build/signoff/full || status=1; \
 	exit $$status
+
+# Hand-off views of the signed-off layout, and their read-back
+# Written into build/views from the layout that 'make signoff' built, and
+# never committed.
+views:
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=build/views flow-views
+	$(MAKE) FLOW_VARIANT=$(SIGNOFF_VARIANT) VIEWS_DIR=build/views VIEWS_CHECK_WORK=build/views_check flow-views-check
 
 # Continuous integration
 # The RTL checks and the flow through global placement share no files, so

@@ -21,8 +21,10 @@ TOLERANCE_PS = 10.0
 OUTPUT_LOAD_FF = 4.0
 
 DESIGN = "jaconet_eq"
-VIEWS = ["jaconet_eq.gds", "jaconet_eq.lef", "jaconet_eq.v", "jaconet_eq.sdc", "jaconet_eq.spef",
-         "jaconet_eq_slow.lib", "jaconet_eq_fast.lib"]
+VIEWS = ["jaconet_eq.gds", "jaconet_eq.lef", "jaconet_eq.v", "jaconet_eq_func.sdc", "jaconet_eq_shift.sdc",
+         "jaconet_eq.spef", "jaconet_eq_slow.lib", "jaconet_eq_fast.lib"]
+# Each mode's constraints hold scan_en at this value
+MODE_SCAN_EN = {"func": "0", "shift": "1"}
 CORNERS = ["slow", "fast"]
 CORNER_LIBRARY = {"slow": "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "fast": "asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib"}
 SIGNAL_LAYERS = ["M%d" % layer for layer in range(1, 8)]
@@ -30,6 +32,9 @@ SUPPLY_LAYER = "M9"
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SOUTH_PORTS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
 KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\S* has no liberty cell")]
+# The route session reads no Liberty, so the global router has no timing.
+ROUTE_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master \S+ has no liberty cell"),
+                  re.compile(r"\[WARNING GRT-0300\] Timing is not available")]
 EDGE_EPSILON = 0.0005
 LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "CLASS", "FOREIGN",
                 "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT",
@@ -347,11 +352,16 @@ else:
     if missing:
         fail(f"LEF has no obstruction on {missing}")
     say(f"LEF: obstructions on {sorted(obstructions)}")
-# Edge pins under a whole-layer obstruction are reached by OpenROAD's router,
-# but not by every router, so this is reported rather than failed.
-if covered:
-    notes.append(f"LEF obstructions cover {len(covered)} pins on their own layer (first {covered[:3]}), "
-                 f"with no cut-out")
+# The signal pins lie under the cover of M1 to M7, and the route below shows
+# that OpenROAD's router reaches them; a supply pin under an obstruction fails.
+covered_supply = [name for name in covered if name in SUPPLY_PINS]
+if covered_supply:
+    fail(f"LEF obstructions cover the supply pins {covered_supply} on {SUPPLY_LAYER}")
+covered_signal = [name for name in covered if name not in SUPPLY_PINS]
+if covered_signal:
+    notes.append(f"the LEF's cover of M1 to M7 lies over {len(covered_signal)} signal pins on their own layer "
+                 f"(first {covered_signal[:3]}), with no cut-out; the route read-back shows whether a router "
+                 f"reaches them")
 
 # Check each model's corner
 say("reading the Liberty headers")
@@ -400,47 +410,63 @@ for corner in CORNERS:
     models[corner] = liberty_clock_tree(view)
 
 # Split the delivered constraints
-say("reading the delivered SDC")
-delays = {}
-reference_pins = set()
-constant_ports = set()
+def read_sdc(mode):
+    name = f"jaconet_eq_{mode}.sdc"
+    delays = {}
+    reference_pins = set()
+    constant_ports = {}
+    lines = []
+    with open(os.path.join(args.views, name)) as sdc:
+        text = sdc.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        command = words[0]
+        if command in ("set_input_delay", "set_output_delay"):
+            port = re.search(r"\[get_ports (?:\{([^}]*)\}|(\S+?))\]\s*$", line)
+            side = "-max" if "-max" in words else "-min" if "-min" in words else "both"
+            if not port:
+                stop(f"{name} line not understood: {line[:100]}")
+            for port_name in (port.group(1) or port.group(2)).split():
+                delays.setdefault(port_name, set()).update(["-min", "-max"] if side == "both" else [side])
+            reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|(\S+?))\]", line)
+            if reference:
+                reference_pins.add(reference.group(1) or reference.group(2))
+        elif command in ("set_driving_cell", "set_input_transition"):
+            fail(f"{name} holds {command}, which the timing model would count into every input arc")
+        elif command == "set_case_analysis":
+            held = re.search(r"set_case_analysis\s+(\S+)\s+\[get_ports (?:\{([^}]*)\}|(\S+?))\]", line)
+            if not held:
+                stop(f"{name} line not understood: {line[:100]}")
+            for port_name in (held.group(2) or held.group(3)).split():
+                constant_ports[port_name] = held.group(1)
+        lines.append(line)
+    clocked = [port_name for port_name in ports if port_name != "clk"]
+    undelayed = [port_name for port_name in clocked
+                 if port_name not in constant_ports and delays.get(port_name) != {"-min", "-max"}]
+    if undelayed:
+        fail(f"{name} gives {len(undelayed)} ports no -min and -max delay (first {undelayed[:3]})")
+    if constant_ports.get("scan_en") != MODE_SCAN_EN[mode]:
+        fail(f"{name} holds scan_en at {constant_ports.get('scan_en')}, expected {MODE_SCAN_EN[mode]}")
+    say(f"{name}: port delays on {len(delays)} ports, {len(reference_pins)} reference pins, "
+        f"held by case analysis {sorted(constant_ports.items())}")
+    return lines, reference_pins, constant_ports
+
+
+say("reading the delivered SDC of each mode")
+func_lines, reference_pins, constant_ports = read_sdc("func")
+shift_lines, shift_reference_pins, _ = read_sdc("shift")
+reference_pins |= shift_reference_pins
 block_lines = []
 model_lines = []
-with open(os.path.join(args.views, "jaconet_eq.sdc")) as sdc:
-    text = sdc.read().replace("\\\n", " ")
-for line in text.splitlines():
-    words = line.split()
-    if not words or words[0].startswith("#"):
-        continue
-    command = words[0]
-    if command in ("set_input_delay", "set_output_delay"):
-        port = re.search(r"\[get_ports (?:\{([^}]*)\}|(\S+?))\]\s*$", line)
-        side = "-max" if "-max" in words else "-min" if "-min" in words else "both"
-        if not port:
-            stop(f"SDC line not understood: {line[:100]}")
-        for name in (port.group(1) or port.group(2)).split():
-            delays.setdefault(name, set()).update(["-min", "-max"] if side == "both" else [side])
-        reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|(\S+?))\]", line)
-        if reference:
-            reference_pins.add(reference.group(1) or reference.group(2))
-        continue
-    if command in ("set_driving_cell", "set_input_transition"):
-        fail(f"SDC holds {command}, which the timing model would count into every input arc")
-    if command == "set_case_analysis":
-        held = re.search(r"\[get_ports (?:\{([^}]*)\}|(\S+?))\]", line)
-        if held:
-            constant_ports.update((held.group(1) or held.group(2)).split())
-    if command == "set_load":
+for line in func_lines:
+    command = line.split()[0]
+    if command in ("set_input_delay", "set_output_delay", "set_load"):
         continue
     block_lines.append(line)
     if command in ("current_design", "create_clock", "set_case_analysis", "set_clock_latency"):
         model_lines.append(line)
-clocked = [name for name in ports if name != "clk"]
-undelayed = [name for name in clocked if delays.get(name) != {"-min", "-max"}]
-if undelayed:
-    fail(f"SDC gives {len(undelayed)} ports no -min and -max delay (first {undelayed[:3]})")
-say(f"SDC: port delays on {len(delays)} ports, {len(reference_pins)} reference pins, "
-    f"held by case analysis {sorted(constant_ports)}")
 block_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
 model_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
 with open(os.path.join(work, "constraints.block.sdc"), "w") as block_sdc:
@@ -498,7 +524,8 @@ def session(job):
 
 
 # The typical corner has no view, and its session gives the insertion delay only.
-jobs = [(corner, part) for corner in CORNERS for part in ("block", "model")] + [("typical", "block")]
+jobs = [("slow", "route")] + [(corner, part) for corner in CORNERS for part in ("block", "model", "shift")] + \
+    [("typical", "block")]
 with ThreadPoolExecutor(max_workers=workers) as pool:
     outcomes = list(pool.map(session, jobs))
 
@@ -508,9 +535,10 @@ for (corner, part), code, log_path, result_path in outcomes:
         log_text = log.read()
     if code != 0:
         fail(f"{part} session at {corner} exited {code}; see {log_path}")
+    known = KNOWN_WARNINGS + (ROUTE_WARNINGS if part == "route" else [])
     messages = [line.strip() for line in log_text.splitlines()
-                if re.search(r"\[(ERROR|WARNING) (STA|ORD|ODB|PAR|EST)-\d+\]", line)
-                and not any(pattern.search(line) for pattern in KNOWN_WARNINGS)]
+                if re.search(r"\[(ERROR|WARNING) (STA|ORD|ODB|PAR|EST|GRT|DRT|IFP|PPL)-\d+\]", line)
+                and not any(pattern.search(line) for pattern in known)]
     if messages:
         fail(f"{part} session at {corner}: {len(messages)} tool warnings or errors, first {messages[:3]}")
     if not os.path.isfile(result_path):
@@ -542,6 +570,35 @@ for (corner, part), code, log_path, result_path in outcomes:
                  f"(first {found['UNANNOTATED'][:3]})")
     if code == 0:
         results[(corner, part)] = found
+
+# The route of the wrapper's port nets
+route = results.get(("slow", "route"))
+if not route:
+    fail("no route of the wrapper: the session gave no figures")
+else:
+    figures = route["FIGURE"]
+    if any(figure not in figures for figure in ("nets", "routed_nets", "route_violations")):
+        fail(f"route session gave figures {sorted(figures)}, not nets, routed_nets and route_violations")
+    else:
+        say(f"route: {figures['routed_nets']:.0f} of {figures['nets']:.0f} wrapper nets routed to the copy at "
+            f"({figures.get('origin_um', float('nan')):.2f}, {figures.get('origin_um', float('nan')):.2f}) um, "
+            f"{figures['route_violations']:.0f} violations")
+        if figures["nets"] != len(ports) or figures["routed_nets"] != len(ports):
+            fail(f"route: {figures['routed_nets']:.0f} of {figures['nets']:.0f} nets routed, "
+                 f"for {len(ports)} ports")
+        if figures["route_violations"]:
+            fail(f"route: {figures['route_violations']:.0f} violations (see {work}/route.drc)")
+
+# The shift mode's slack on the delivered constraints
+for corner in CORNERS:
+    shift = results.get((corner, "shift"))
+    if not shift or "setup_slack_ps" not in shift["FIGURE"] or "hold_slack_ps" not in shift["FIGURE"]:
+        fail(f"no shift-mode slack at {corner}")
+        continue
+    setup, hold = shift["FIGURE"]["setup_slack_ps"], shift["FIGURE"]["hold_slack_ps"]
+    say(f"shift at {corner}: setup slack {setup:+.1f} ps, hold slack {hold:+.1f} ps on jaconet_eq_shift.sdc")
+    if setup < 0 or hold < 0:
+        fail(f"shift at {corner}: negative slack (setup {setup:+.1f} ps, hold {hold:+.1f} ps)")
 
 # Compare the models with the block
 rows = []

@@ -12,8 +12,50 @@ if { [llength $view_corner] != 1 } {
 }
 set out [open $work/$part.$view_corner.txt w]
 
+# Route a wrapper's port nets to one copy of the abstract
+# The copy sits on every layer's track grid (8.64 um is a multiple of each
+# pitch of M1 to M9), as the integration guide asks; the wrapper's own pins
+# take M4 and M5. OpenROAD's detailed router stops with DRT-0073 on a pin
+# that it can't reach.
+if { $part eq "route" } {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  read_lef $views/jaconet_eq.lef
+  read_verilog $work/wrapper.v
+  link_design jaconet_eq_wrapper
+  set origin 43.2
+  set master [[ord::get_db] findMaster jaconet_eq]
+  set die_x [expr { 2 * $origin + [ord::dbu_to_microns [$master getWidth]] }]
+  set die_y [expr { 2 * $origin + [ord::dbu_to_microns [$master getHeight]] }]
+  initialize_floorplan -die_area [list 0 0 $die_x $die_y] -core_area [list 10.044 10.26 [expr { $die_x - 10.044 }] [expr { $die_y - 10.26 }]] \
+    -site $::env(PLACE_SITE)
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  set inst [[ord::get_db_block] findInst block]
+  $inst setOrigin [ord::microns_to_dbu $origin] [ord::microns_to_dbu $origin]
+  $inst setPlacementStatus FIRM
+  puts $out "FIGURE origin_um $origin"
+  place_pins -hor_layers M4 -ver_layers M5
+  set_thread_count $::env(NUM_CORES)
+  set_routing_layers -signal M2-M7
+  puts "check_views: route of [llength [[ord::get_db_block] getNets]] wrapper nets"
+  global_route
+  detailed_route -output_drc $work/route.drc
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getWire] ne "NULL" } {
+      incr routed
+    }
+  }
+  puts $out "FIGURE nets [llength [[ord::get_db_block] getNets]]"
+  puts $out "FIGURE routed_nets $routed"
+  puts $out "FIGURE route_violations [detailed_route_num_drvs]"
+  close $out
+  puts "check_views: route written to $work/$part.$view_corner.txt"
+  exit
+}
+
 # Load the block (netlist and SPEF) or the wrapper around the timing model
-if { $part eq "block" } {
+if { $part in {block shift} } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
@@ -35,6 +77,17 @@ if { $part eq "block" } {
   }
 } else {
   error "check_views: unknown part '$part'"
+}
+# The shift mode's constraints, as delivered, give that mode's slack
+if { $part eq "shift" } {
+  read_sdc $views/jaconet_eq_shift.sdc
+  set_propagated_clock [get_clocks clk]
+  puts "check_views: shift at $view_corner loaded"
+  puts $out "FIGURE setup_slack_ps [format %.2f [worst_slack -max]]"
+  puts $out "FIGURE hold_slack_ps [format %.2f [worst_slack -min]]"
+  close $out
+  puts "check_views: shift at $view_corner written to $work/$part.$view_corner.txt"
+  exit
 }
 read_sdc $work/constraints.$part.sdc
 puts "check_views: $part at $view_corner loaded"
