@@ -2,6 +2,7 @@
 
 import argparse
 import gzip
+import math
 import os
 import re
 import shlex
@@ -469,6 +470,11 @@ for line in func_lines:
         model_lines.append(line)
 block_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
 model_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
+shift_arc_lines = [line for line in shift_lines
+                   if line.split()[0] not in ("set_input_delay", "set_output_delay", "set_load", "set_case_analysis")]
+shift_arc_lines.append(f"set_load -pin_load {OUTPUT_LOAD_FF} [all_outputs]")
+with open(os.path.join(work, "constraints.shift_arcs.sdc"), "w") as shift_sdc:
+    shift_sdc.write("\n".join(shift_arc_lines).replace(f"current_design {DESIGN}", "") + "\n")
 with open(os.path.join(work, "constraints.block.sdc"), "w") as block_sdc:
     block_sdc.write("\n".join(block_lines).replace(f"current_design {DESIGN}", "") + "\n")
 with open(os.path.join(work, "constraints.model.sdc"), "w") as model_sdc:
@@ -524,7 +530,8 @@ def session(job):
 
 
 # The typical corner has no view, and its session gives the insertion delay only.
-jobs = [("slow", "route")] + [(corner, part) for corner in CORNERS for part in ("block", "model", "shift")] + \
+jobs = [("slow", "route")] + \
+    [(corner, part) for corner in CORNERS for part in ("block", "model", "shift", "shift_arcs")] + \
     [("typical", "block")]
 with ThreadPoolExecutor(max_workers=workers) as pool:
     outcomes = list(pool.map(session, jobs))
@@ -549,7 +556,8 @@ for (corner, part), code, log_path, result_path in outcomes:
         words = line.split()
         try:
             if words[0] == "ARC" and len(words) == 5:
-                found["ARC"][(words[1], words[2], words[3])] = None if words[4] == "none" else float(words[4])
+                value = None if words[4] == "none" else float(words[4])
+                found["ARC"][(words[1], words[2], words[3])] = value if value is None or math.isfinite(value) else None
             elif words[0] == "FIGURE" and len(words) == 3:
                 found["FIGURE"][words[1]] = float(words[2])
             elif words[0] == "PIN" and len(words) == 3:
@@ -597,8 +605,22 @@ for corner in CORNERS:
         continue
     setup, hold = shift["FIGURE"]["setup_slack_ps"], shift["FIGURE"]["hold_slack_ps"]
     say(f"shift at {corner}: setup slack {setup:+.1f} ps, hold slack {hold:+.1f} ps on jaconet_eq_shift.sdc")
+    registers = shift["FIGURE"].get("register_clock_pins")
+    unclocked = shift["FIGURE"].get("unclocked_register_pins")
+    if registers is None or unclocked is None:
+        fail(f"shift at {corner}: no count of the registers without a clock")
+    elif unclocked:
+        notes.append(f"shift at {corner}: with jaconet_eq_shift.sdc, OpenSTA leaves {unclocked:.0f} of "
+                     f"{registers:.0f} register clock pins without a clock (clock gates with SE held at 1 pass "
+                     f"no edge), so the shift slack above covers only the rest")
     if setup < 0 or hold < 0:
         fail(f"shift at {corner}: negative slack (setup {setup:+.1f} ps, hold {hold:+.1f} ps)")
+    shift_arcs = results.get((corner, "shift_arcs"), {}).get("ARC", {})
+    scan_ports = [name for name in ports if base_name(name) in ("scan_in", "scan_out")]
+    expected = {(kind, name, edge) for name in scan_ports for edge in ("rise", "fall")
+                for kind in (("setup", "hold") if ports[name] == "input" else ("output_late", "output_early"))}
+    if set(shift_arcs) != expected or any(value is None for value in shift_arcs.values()):
+        fail(f"shift at {corner}: scan port arcs do not cover the {len(scan_ports)} scan ports exactly")
 
 # Compare the models with the block
 rows = []
@@ -700,6 +722,16 @@ for corner in CORNERS:
             print(f"{corner:<6} {kind:<13} {part:<6} {min(values):9.1f} {max(values):9.1f}")
 print(f"port arcs from the clk port at {OUTPUT_LOAD_FF:.0f} fF, over every port; "
       f"the block's own earliest output change for comparison\n")
+
+print(f"{'corner':<6} {'arc':<13} {'least ps':>9} {'most ps':>9}")
+for corner in CORNERS:
+    for kind in ("setup", "hold", "output_late", "output_early"):
+        values = [value for (arc, name, edge), value in results.get((corner, "shift_arcs"), {}).get("ARC", {}).items()
+                  if arc == kind and value is not None]
+        if values:
+            print(f"{corner:<6} {kind:<13} {min(values):9.1f} {max(values):9.1f}")
+print(f"scan_in and scan_out arcs in the shift mode, from the clk port at {OUTPUT_LOAD_FF:.0f} fF, "
+      f"block netlist and SPEF\n")
 
 print(f"{'corner':<8} {'mean arrival ps':>16} {'earliest ps':>12} {'latest ps':>10}")
 for corner in CORNERS[:1] + ["typical"] + CORNERS[1:]:

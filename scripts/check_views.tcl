@@ -55,7 +55,7 @@ if { $part eq "route" } {
 }
 
 # Load the block (netlist and SPEF) or the wrapper around the timing model
-if { $part in {block shift} } {
+if { $part in {block shift shift_arcs} } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
@@ -85,8 +85,55 @@ if { $part eq "shift" } {
   puts "check_views: shift at $view_corner loaded"
   puts $out "FIGURE setup_slack_ps [format %.2f [worst_slack -max]]"
   puts $out "FIGURE hold_slack_ps [format %.2f [worst_slack -min]]"
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, so
+  # count the registers that this SDC leaves without a clock.
+  set registers 0
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    incr registers
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e20 } {
+      incr unclocked
+    }
+  }
+  puts $out "FIGURE register_clock_pins $registers"
+  puts $out "FIGURE unclocked_register_pins $unclocked"
   close $out
   puts "check_views: shift at $view_corner written to $work/$part.$view_corner.txt"
+  exit
+}
+
+# The scan ports' arcs in the shift mode, from the delivered constraints
+# without their port delays, without derates or uncertainty, and with
+# scan_en free, so that the clock passes the clock gates (unset_input_delay
+# after the delivered delays stopped with ORD-2018 in OpenROAD 26Q2, so
+# this takes a session of its own).
+if { $part eq "shift_arcs" } {
+  read_sdc $work/constraints.shift_arcs.sdc
+  set_propagated_clock [get_clocks clk]
+  unset_timing_derate
+  set_clock_uncertainty 0 [get_clocks clk]
+  set_input_delay 0 -clock clk [get_ports {scan_in[*]}]
+  set_output_delay 0 -clock clk [get_ports {scan_out[*]}]
+  set period [get_property [get_clocks clk] period]
+  foreach port [get_ports {scan_in[*]}] {
+    foreach transition {rise fall} {
+      set setup_slack [get_property $port slack_max_$transition]
+      set hold_slack [get_property $port slack_min_$transition]
+      puts $out "ARC setup [get_name $port] $transition [format %.3f [expr { $period - $setup_slack }]]"
+      puts $out "ARC hold [get_name $port] $transition [format %.3f [expr { -$hold_slack }]]"
+    }
+  }
+  foreach port [get_ports {scan_out[*]}] {
+    foreach transition {rise fall} {
+      set late_slack [get_property $port slack_max_$transition]
+      set early_slack [get_property $port slack_min_$transition]
+      puts $out "ARC output_late [get_name $port] $transition [format %.3f [expr { $period - $late_slack }]]"
+      puts $out "ARC output_early [get_name $port] $transition [format %.3f $early_slack]"
+    }
+  }
+  close $out
+  puts "check_views: shift arcs at $view_corner written to $work/$part.$view_corner.txt"
   exit
 }
 read_sdc $work/constraints.$part.sdc
