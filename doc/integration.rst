@@ -10,20 +10,21 @@ AXI4-Stream. The block is hardened flat in ASAP7 and runs at 1.067 GHz
 clock and time the copies, and how to drive them. The ports, packets and
 registers themselves are specified in the interface document.
 
-Every figure names the run that gave it. Layout figures come from the clean
-rebuild of variant ``base`` at commit d26294f (run record *Second clean
-rebuild and whole sign-off*), through two runs named below as the *views
-check* (``make -f Makefile.flow flow-views-check VIEWS_DIR=build/views/base``
-on the views of that rebuild) and the *sign-off run* (``make signoff`` on the
-same rebuild).
+Every figure names the run that gave it. Layout figures come from the
+release run of release 1.0, commit 68c24aa (run record *Release 1.0*), in
+a fresh clone with an empty ``build/``: the *sign-off run* is ``make
+signoff`` there, and the *views check* is the ``make views`` that followed
+it on the same layout.
 
 Hand-off views
 --------------
 
-``make -f Makefile.flow flow-views VIEWS_DIR=DIR`` writes the views of the
-final layout. Each timing model is written in a session with its corner
-alone, and from the functional constraints without a driving cell on the
-inputs, so that no arc contains the fabric's driver.
+``make views`` writes the views of the final layout that ``make signoff``
+built into ``build/views`` and reads them back (``make -f Makefile.flow
+flow-views VIEWS_DIR=DIR`` writes them alone). They are not committed. Each
+timing model is written in a session with its corner alone, and from the
+functional constraints without a driving cell on the inputs, so that no arc
+contains the fabric's driver.
 
 .. list-table::
    :header-rows: 1
@@ -37,33 +38,47 @@ inputs, so that no arc contains the fabric's driver.
        layout for them.
      - Chip GDS merge, which must supply the memories' layout
    * - ``jaconet_eq.lef``
-     - Abstract: outline, signal pins, the M9 supply straps as ``VDD`` and
-       ``VSS`` pins, and obstructions over every layer from M1 to M9
+     - Abstract: outline, signal pins (``clk`` as ``USE CLOCK``), the M9
+       supply straps as ``VDD`` and ``VSS`` pins, and obstructions: the whole
+       block on M1 to M7, where it routes, and its M8 supply straps on M8.
+       M9 holds nothing besides the supply pins.
      - Floorplan and routing
    * - ``jaconet_eq.v``
      - Final netlist, flat
      - Gate-level simulation, flat timing
    * - ``jaconet_eq.spef``
-     - Extracted parasitics of the final layout
+     - Extracted parasitics of the final layout. The kit has one set of
+       extraction rules, so this one file serves the slow and the fast
+       corner alike.
      - Flat timing, with ``read_spef -path`` for each copy
-   * - ``jaconet_eq.sdc``
+   * - ``jaconet_eq_func.sdc``
      - Functional constraints of the block (mode ``func``, ``scan_en`` held
-       at 0)
-     - Flat timing of one copy alone
+       at 0), naming the block's own ports and leaf pins
+     - Timing of one copy alone, on its netlist and SPEF
+   * - ``jaconet_eq_shift.sdc``
+     - Shift constraints of the block (mode ``shift``, 10 ns, ``scan_en``
+       held at 1); see Scan for how OpenSTA reads them
+     - Timing of one copy alone in the shift mode
    * - ``jaconet_eq_slow.lib``, ``jaconet_eq_fast.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), mode
+       ``func``. ``VDD`` and ``VSS`` appear in them as plain input pins,
+       not as ``pg_pin``.
      - Chip timing, setup at SS and hold at SS and FF
 
 You can check a set of views with ``make -f Makefile.flow flow-views-check
-VIEWS_DIR=DIR``. It reads the LEF and each timing model into a wrapper with
-one copy of the block, and compares every port arc with the block's own
-timing at the same corner (netlist, SPEF and delivered constraints, one
-corner a session). Both sides are taken without derates and uncertainty, as
-the models state their arcs. The tolerance is 10 ps, well under the 25 ps that
-a driving cell would add to every input arc, and above the few picoseconds
-by which the models' load tables depart from the extracted output nets. It
-also holds the LEF to the die, the pin edges and the fabric's pin order, and
-reports the insertion delay at SS, TT and FF.
+VIEWS_DIR=DIR`` (the second half of ``make views``). It reads the LEF and
+each timing model into a wrapper with one copy of the block, and compares
+every port arc with the block's own timing at the same corner (netlist, SPEF
+and delivered constraints, one corner a session). Both sides are taken
+without derates and uncertainty, as the models state their arcs. The
+tolerance is 10 ps, well under the 25 ps that a driving cell would add to
+every input arc, and above the few picoseconds by which the models' load
+tables depart from the extracted output nets. It also holds the LEF to the
+die, the pin edges and the fabric's pin order, routes the wrapper's 346 port
+nets to a copy of the abstract with OpenROAD's global and detailed routers
+(it fails on any unreached pin or violation), times the shift constraints
+and the scan ports in the shift mode, and reports the insertion delay at
+SS, TT and FF.
 
 Placing the copies
 ------------------
@@ -77,12 +92,21 @@ and scan pins are on the south edge on M5, at a pitch of 2.016 um, with
 
 Place each copy with its north edge toward its channel's fabric port. R0 and
 MX keep the pins in the fabric's order from west to east, while MY and R180
-reverse it. Place the copies on the M5 track grid, so that the pins stay on
-tracks. The obstructions cover the whole block on M1 to M9, so chip wiring
-runs around the copies, never across them.
+reverse it. Place each copy with its origin on a multiple of 8.64 um in x and
+y, a multiple of every track pitch from M1 to M9 and of the 0.27 um row, so
+that its pins and straps stay on your tracks. In the views check a copy at
+(43.2, 43.2) um routed all 346 port nets with no violation; a trial copy at
+(40, 40.5) um, off the M5 grid, stopped OpenROAD's detailed router with no
+access point on ``clk`` (DRT-0073), run record *Release 1.0*.
 
-The obstructions also cover the pins on their own layer, with no cut-out,
-so your router must reach each pin from outside the block's edge.
+The obstructions cover the whole block on M1 to M7, so chip wiring on those
+layers runs around the copies. On M8 they are the block's supply straps, and
+on M9 the supply pins, so chip wiring may cross a copy on M8 and M9 between
+the straps. The M1 to M7 cover also lies over the signal pins on M5, with no
+cut-out: your router reaches each pin from outside the block's edge, as
+OpenROAD's does in the views check. A trial abstract with a cut-out of the
+minimum spacing round each pin made that router find no access point, so
+none is made.
 
 Each copy is fed as follows. All its ports are synchronous to ``clk``.
 
@@ -292,10 +316,10 @@ so a chain of odd length inverts ``scan_in`` at ``scan_out``.
      - Run
    * - Chain lengths
      - 840 (chains 0 and 4) and 841 flops
-     - ``scan_chains.txt`` of the rebuild
+     - ``scan_chains.txt`` of the release run
    * - Shift through every chain
      - 0 errors in every chain (``SCAN PASS``)
-     - ``scripts/scan_shift.sh`` on the rebuild's final database
+     - ``scripts/scan_shift.sh`` in the sign-off run
 
 Shift with ``scan_en`` high at up to 100 MHz. While it is high, every clock
 gate is open and no memory is written, so a shift leaves the memories as they
@@ -306,6 +330,50 @@ the 10 ns shift period you therefore change ``scan_en`` within 1.1 ns after a
 rising edge, and before a capture at 937 ps you stop the clock for that time.
 In functional operation you must hold ``scan_en`` at 0, which is how the
 delivered constraints and timing models take it.
+
+In the shift mode the constraints give ``scan_in`` an input budget and
+``scan_out`` an output budget of 2,000 ps each of the 10 ns period, counted
+from the mean arrival at the registers like the functional budgets. The
+timing models cover the functional mode only; the scan ports' arcs in the
+shift mode, from the ``clk`` pin with 4 fF on each output and without
+derates, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc in the shift mode
+     - SS (ps)
+     - FF (ps)
+     - Run
+   * - Setup at ``scan_in``
+     - -120.3 to -75.4
+     - -72.9 to -58.5
+     - views check
+   * - Hold at ``scan_in``
+     - 112.9 to 168.7
+     - 78.1 to 96.3
+     - views check
+   * - ``clk`` to ``scan_out``, latest
+     - 414.4 to 467.4
+     - 246.9 to 274.0
+     - views check
+   * - ``clk`` to ``scan_out``, earliest
+     - 392.3 to 446.2
+     - 235.9 to 263.7
+     - views check
+   * - Worst slack inside the block in the shift mode, setup / hold
+     - +7,731.8 / +26.8
+     - +7,839.4 / +8.1
+     - sign-off run
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1. With ``jaconet_eq_shift.sdc`` as delivered it therefore times only the
+registers on ungated branches of the tree: in the views check it left 6,326
+of 6,735 register clock pins without a clock. The arcs above were taken with
+``scan_en`` free, so that the clock passes every gate. To time every shift
+path of a copy in OpenSTA, leave out the ``set_case_analysis`` on
+``scan_en``; the functional paths then time at 10 ns, which they meet by
+far. Sign-off's timing of the shift mode covers every register.
 
 Latency and throughput
 ----------------------
@@ -329,11 +397,11 @@ simulations of the frozen RTL, which every layout of the block shares.
    * - Latency, length 128
      - 424 cycles
      - 387 cycles
-     - ``scripts/latency_lengths.sh`` in ``make signoff`` of the rebuild
+     - ``scripts/latency_lengths.sh`` in the sign-off run
    * - Latency, length 512
      - 1,696 cycles
      - 1,357 cycles
-     - ``scripts/latency_lengths.sh`` in ``make signoff`` of the rebuild
+     - ``scripts/latency_lengths.sh`` in the sign-off run
    * - Record overhead, workload of 16,384 samples
      - 848 cycles
      - 693 cycles (17,077 cycles for the record)

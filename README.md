@@ -12,20 +12,16 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 
 ## Status
 
-**SIGNOFF PASS.** The layout is signed off: `signoff run
-signoff/jaconet_eq.toml` gave SIGNOFF PASS (28 checks passed, 6 not
-applicable) on the clean rebuild of commit d26294f, with the configuration,
-the empty pending list and the record of commit 9bc0697 (`runs/clean_rebuild_2.rst`,
-excerpt `runs/signoff_excerpt.txt`). In that fresh clone `lock` read N/A,
-since the lock lies outside the clone; in this checkout it passes.
-
-The figures below come from `make signoff` run in a fresh
-clone of commit d26294f with an empty `build/` and an empty HOME (4,634 s,
-`runs/clean_rebuild_2.rst`, excerpt `runs/signoff_excerpt.txt`): every check
-passed and only `record` was open, since `runs/signoff.csv` did not exist yet.
-A run with `--record` on the same layout wrote `runs/signoff.csv`. Later
-commits change documents, comments, the pending list, the record and the
-removed ECO stage only, none of which the layout reads. The project's own checks of the final layout all passed in that run.
+**SIGNOFF PASS, release 1.0.** Release 1.0 is commit 68c24aa. In a fresh
+clone of it, with an empty `build/` and an empty HOME, `make signoff`
+(5,000 s), `make views` (349 s) and `signoff run signoff/jaconet_eq.toml
+--release` (570 s) all exited 0: SIGNOFF PASS in both sign-off runs (29
+checks passed; not applicable: frozen, antenna, rebuilt, levels, faults),
+VIEWS PASS, and the project's own checks of the final layout passed. That is
+the release run (`runs/release_1_0.rst`, excerpts
+`runs/signoff_release_excerpt.txt` and `runs/views_check_release.txt`); every
+figure below comes from it. Later commits change documents and run records
+only.
 
 The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
 unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
@@ -55,7 +51,26 @@ timing across a hierarchy of layouts does not apply.
 | Pins and macros | pin sides and order, macro orientation | north stream pins in the fabric's order, south clock, reset and scan pins, `clk` at 106.908 um; macros face their logic | `scripts/check_floorplan.py` in `make signoff` |
 | Die | 213.84 x 106.92 um | 213.84 x 106.92 um, 22,863.8 um2 | sign-off (goals) |
 | Cells | about 50,000 (ceiling 100,000) | 77,462 synthesized, 89,563 placed | sign-off |
-| Hand-off views | read back | timing models within 10 ps of the block at SS and FF; LEF, SDC, SPEF, GDS read | `make -f Makefile.flow flow-views-check` on the views of this layout |
+| Hand-off views | read back | timing models within 10 ps of the block at SS and FF; 346 of 346 port nets routed to the abstract, 0 violations; both modes' SDC, SPEF and GDS read | `make views` |
+
+## Release 1.0
+
+Commit 68c24aa, signed off by the release run above. `make signoff` then
+`make views` rebuild everything from the committed files; the views are
+written into `build/views` and are not committed:
+
+| View | Contents |
+|---|---|
+| `jaconet_eq.gds` | Layout; the six memory types have no layout in the kit, so their nine instances are references that the chip's GDS merge supplies |
+| `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 and on the M8 straps |
+| `jaconet_eq.v` | Final netlist |
+| `jaconet_eq_func.sdc`, `jaconet_eq_shift.sdc` | Constraints of modes `func` and `shift` |
+| `jaconet_eq.spef` | Parasitics; the kit has one set of extraction rules, so it serves the slow and fast corners |
+| `jaconet_eq_slow.lib`, `jaconet_eq_fast.lib` | Timing models at SS and FF, mode `func`, each written with one corner loaded |
+
+`doc/integration.rst` is the chip team's guide: placement, supply, clock,
+timing, reset, packets, scan, latency and the estimates. The open items
+below hold for the release.
 
 ## Layout of the repository
 
@@ -101,17 +116,18 @@ the final layout and `signoff run signoff/jaconet_eq.toml` whole: floorplan,
 pins, macros and utilization (`scripts/check_floorplan.py`), the SLVT share,
 the scan shift through every chain (with a `scan_en` change that breaks the
 protocol, which must fail), the four-state reset check and the latency at
-lengths 128 and 512. It fails if any step fails. In the clean rebuild the
-whole target took 4,634 s, of which detailed route about 33 minutes and
-24 GB.
+lengths 128 and 512. It fails if any step fails. In the release run the
+whole target took 5,000 s, of which detailed route 38.5 minutes and 25.6 GB.
+`make views` then writes the hand-off views of that layout into
+`build/views` and reads them back (`scripts/check_views.py`).
 
 Other targets and scripts:
 
 | Command | What it does |
 |---|---|
 | `make -f Makefile.flow flow-grid` | Static drop of the floorplan's grid at the workload's power, against a 2% budget |
-| `make -f Makefile.flow flow-views VIEWS_DIR=DIR` | Hand-off views: GDS, abstract LEF, netlist, SDC, SPEF, Liberty at SS and FF |
-| `make -f Makefile.flow flow-views-check VIEWS_DIR=DIR` | Reads the views back and compares the timing models with the block |
+| `make -f Makefile.flow flow-views VIEWS_DIR=DIR` | Hand-off views: GDS, abstract LEF, netlist, SDC of each mode, SPEF, Liberty at SS and FF |
+| `make -f Makefile.flow flow-views-check VIEWS_DIR=DIR` | Reads the views back: compares the timing models with the block, routes a wrapper to the abstract, times the shift mode |
 | `scripts/scan_shift.sh DATABASE CHAINS` | Scan shift through every chain on a netlist from a database |
 | `scripts/prove_status_ready.sh` | Formal proof that mutant 97 is equivalent |
 | `make unit` | Unit testbenches |
@@ -122,13 +138,11 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Clean sign-off in one step | SIGNOFF PASS came from a whole run on the layout that `make signoff` built in a fresh clone, after the record was committed; one `make signoff` from a clean checkout of a commit that holds the record has not been run, and neither has `signoff run --release` |
-| Hold cells | The 25 ps hold margin that closed hold took hold repair after the tree from 2,284 to 11,140 cells (about 11% of the placed cells) for two endpoints that missed by 4.8 and 0.7 ps with 10 ps. A margin for the input ports alone, on a global margin near 10 ps, has not been run (`runs/clean_rebuild_2.rst`) |
+| Hold cells | The 25 ps flow hold margin that closed hold took hold repair after the tree to 11,140 cells (12% of the 89,563 placed) for two endpoints that missed by 4.8 and 0.7 ps at a 10 ps margin (2,284 cells, `runs/clean_rebuild_1.rst`). A trial with a 16 ps margin and 14 ps more on the inputs added 5,471 (`runs/hold_margin_trial.rst`); it is not in the release |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
-| DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean; the other windows have not been checked |
+| DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) to keep memory for the release run; the other windows have not been checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
-| Hand-off views | The LEF's obstructions cover every pin with no cut-out, `clk` is `USE SIGNAL`, the Liberty models list VDD and VSS as plain pins, and each output has one clock-to-output value, the late one (up to 23.5 ps later than the earliest change at SS); the integration guide states the hold margin to add |
+| Hand-off views | The LEF's M1 to M7 cover lies over the M5 pins with no cut-out (OpenROAD's router reaches them on the track grid; other routers have not been tried); the Liberty models list `VDD` and `VSS` as plain pins; each output has one clock-to-output value, the late one (up to 23.5 ps after the earliest change at SS, 11.6 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
 | CI time | `.ci/run` passed in 747 s in a fresh clone of d096291 on this machine (15 cores); its time on CI's own machine is not measured |
-| Lock in a fresh clone | Outside this checkout's parent folder `lock` has nothing to compare and reads N/A; in this checkout `signoff run --only lock` passes (2 of 2 items) |
+| Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run it passed (2 of 2 items) |
 | Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
-| Release 1.0 | Not made: no release commit, views not published, no release run |
