@@ -682,7 +682,7 @@ BUFx12f buffer, so that the register files' 50 fF clock pins keep the 60 ps
 slew limit. The SDC is read again once the tree is built, so that the port
 budgets count from the real mean arrival, and setup at SS and hold at SS and
 FF are then repaired, to a hold margin of 25 ps at both corners. In the
-final layout (clean rebuild of commit d26294f) the tree has 50 leaf buffers
+final layout (release run of release 1.0) the tree has 50 leaf buffers
 in the ungated register tree, a latency of 252.5 ps at SS, 57.9 ps of skew
 and a worst clock slew of 27.5 ps. Hold repair added 11,140 cells after the
 tree and 122 at global route. With a 10 ps margin it added 2,284, and the
