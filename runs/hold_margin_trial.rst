@@ -33,3 +33,32 @@ short at FF on a memory's write data (``runs/clean_rebuild_1.rst``).
      -
      -
      - +14.4 ps
+   * - Placed cells (final database)
+     - 80,674
+     - 89,563
+     - 83,979
+   * - Hold slack at sign-off, SS / TT / FF
+     - -4.8 / -1.5 / -2.4 ps
+     - +26.8 / +16.8 / +8.1 ps
+     - +17.6 / +14.2 / +7.6 ps
+   * - Setup slack at sign-off, SS / TT / FF
+     - +71.3 / +214.1 / +261.4 ps
+     - +68.9 / +196.8 / +248.7 ps
+     - +68.1 / +193.8 / +245.5 ps
+   * - Clock latency, skew, port skew at SS; clock slew
+     -
+     - 252.5, 57.9, 26.9 ps; 27.5 ps
+     - 250.7, 56.0, 27.6 ps; 29.3 ps
+
+The trial's layout was routed to GDS with 0 router violations, and judged by
+``signoff run signoff/jaconet_eq.toml --only slack,clocks,electrical,size``
+(4 of 4 checks passed, 295 s; the rest of sign-off was not run on it). The
+worst hold paths are not port paths: at SS and TT they end at a
+configuration register's scan input, at FF at an inverse-transform memory's
+input. SLVT stayed at 182 cells (0.22%).
+
+The trial halves the hold cells and meets every timing bar that it was
+judged on, with 7.6 ps of hold left at FF against the release's 8.1. It is
+not in release 1.0: taking it needs the flow at its own 8 threads, a whole
+sign-off, a new ``runs/signoff.csv`` and a new release run, about three
+hours of runs.

@@ -138,7 +138,7 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Hold cells | The 25 ps flow hold margin that closed hold took hold repair after the tree to 11,140 cells (12% of the 89,563 placed) for two endpoints that missed by 4.8 and 0.7 ps at a 10 ps margin (2,284 cells, `runs/clean_rebuild_1.rst`). A trial with a 16 ps margin and 14 ps more on the inputs added 5,471 (`runs/hold_margin_trial.rst`); it is not in the release |
+| Hold cells | The 25 ps flow hold margin that closed hold took hold repair after the tree to 11,140 cells (12% of the 89,563 placed) for two endpoints that missed by 4.8 and 0.7 ps at a 10 ps margin (2,284 cells, `runs/clean_rebuild_1.rst`). A trial with a 16 ps margin and 14 ps more on the inputs added 5,471 and met setup and hold at every corner (hold +7.6 ps at FF) in the timing checks of sign-off, the rest of which was not run on it, at 4 threads (`runs/hold_margin_trial.rst`); it is not in the release |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
 | DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) to keep memory for the release run; the other windows have not been checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
