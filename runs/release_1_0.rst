@@ -116,11 +116,21 @@ delays with ``-reference_pin`` stopped the next timing update with ORD-2018
 delivered shift SDC leaves the gated registers unclocked in OpenSTA, as
 above.
 
-Not completed
--------------
+DRC beyond the default draw
+---------------------------
 
-The flow's KLayout deck (``asap7.lydrc``) was started on the whole GDS of
-the second clean rebuild, beside the release run, to cover the windows that
-sign-off does not draw. It was stopped after 47 minutes at 14.9 GB, at rule
-line 186, so that memory stayed free for the release run's detailed route.
-It has no result; sign-off's deck checked 49 of the 242 windows, clean.
+Sign-off's deck checks a draw of 49 of the die's 242 windows, and
+``--seed`` draws others. On the release layout, ``signoff run
+signoff/jaconet_eq.toml --only drc --seed N`` ran for N = 1 to 21 and 41 to
+50 (31 draws, about 8 to 9.5 minutes each at ``-j 4``): every one passed
+with 0 violations (the stock markers that sign-off does not judge, 42,100
+to 43,976 a draw, aside). ``scripts/drc_windows.py`` measured what the 32
+draws, the release run's included, cover: 82.2% of the die's area
+(``runs/drc_draws.txt``). The draws stopped adding area after about 20.
+For comparison, the strips outside the core are 6.0% of the die and the
+nine memories, which sign-off takes as black boxes, 7.6%.
+
+The flow's KLayout deck (``asap7.lydrc``) was also started on the whole GDS
+of the second clean rebuild, beside the release run. It was stopped after
+47 minutes at 14.9 GB, at rule line 186, so that memory stayed free for the
+release run's detailed route, and has no result.

@@ -38,7 +38,7 @@ timing across a hierarchy of layouts does not apply.
 | Slew and capacitance at SS | at most 320 ps, Liberty's capacitance | worst 229.8 ps, 13.1 fF of 23.0; no pin over | sign-off |
 | Static IR drop | at most 3% per rail | 1.41% VDD (9.9 mV), 1.15% VSS (8.0 mV) | sign-off |
 | Power, workload at TT | (reported) | 103.6 mW, of which macros 66.8 (estimate: typical-only memory models) | sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows; metal traced clean to every pin | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows (31 further draws clean too, 82.2% of the area in all); metal traced clean to every pin | sign-off |
 | Netlist against RTL and synthesis | equal | both shown equal; 4 of 21,358 RTL compare points rest on random runs | sign-off |
 | Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | sign-off (bench) |
 | Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | sign-off (bench) |
@@ -140,7 +140,7 @@ Nothing below is waived.
 |---|---|
 | Hold cells | The 25 ps flow hold margin that closed hold took hold repair after the tree to 11,140 cells (12% of the 89,563 placed) for two endpoints that missed by 4.8 and 0.7 ps at a 10 ps margin (2,284 cells, `runs/clean_rebuild_1.rst`). A trial with a 16 ps margin and 14 ps more on the inputs added 5,471 and met setup and hold at every corner (hold +7.6 ps at FF) in the timing checks of sign-off, the rest of which was not run on it, at 4 threads (`runs/hold_margin_trial.rst`); it is not in the release |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
-| DRC coverage | Sign-off's deck ran on 49 of the die's 242 windows (its default draw), clean. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) to keep memory for the release run; the other windows have not been checked |
+| DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. The release run's draw and 31 more (`--only drc --seed N`) on the release layout were all clean and cover 82.2% of the die's area (`runs/drc_draws.txt`, `runs/release_1_0.rst`); the rest has not been checked. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
 | Hand-off views | The LEF's M1 to M7 cover lies over the M5 pins with no cut-out (OpenROAD's router reaches them on the track grid; other routers have not been tried); the Liberty models list `VDD` and `VSS` as plain pins; each output has one clock-to-output value, the late one (up to 23.5 ps after the earliest change at SS, 11.6 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
 | CI time | `.ci/run` passed in 747 s in a fresh clone of d096291 on this machine (15 cores); its time on CI's own machine is not measured |
