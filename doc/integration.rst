@@ -19,8 +19,8 @@ it on the same layout.
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout that ``make signoff``
-built into ``build/views`` and reads them back (``make -f Makefile.flow
+``make views`` writes into ``build/views`` the views of the final layout
+that ``make signoff`` built, and reads them back (``make -f Makefile.flow
 flow-views VIEWS_DIR=DIR`` writes them alone). They are not committed. Each
 timing model is written in a session with its corner alone, and from the
 functional constraints without a driving cell on the inputs, so that no arc
