@@ -107,8 +107,8 @@ ones, runs the model's checks, runs `signoff run signoff/jaconet_eq.toml
 and 512 and the four-state reset check. The flow part runs the flow through
 global placement and holds the placed design to its constraints and floorplan
 (`signoff run --early` and `scripts/check_floorplan.py`). `.ci/run` calls it.
-In a fresh clone of commit d096291 with an empty HOME it passed in 747 s
-(RTL part 219 s, flow part 747 s) with the default thread counts.
+In a fresh clone of commit 2777a38 with an empty HOME it passed in 604 s
+(RTL part 181 s, flow part 604 s) with the default thread counts.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of
@@ -143,6 +143,6 @@ Nothing below is waived.
 | DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. The release run's draw and 31 more (`--only drc --seed N`) on the release layout were all clean and cover 82.2% of the die's area (`runs/drc_draws.txt`, `runs/release_1_0.rst`); the rest has not been checked. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
 | Hand-off views | The LEF's M1 to M7 cover lies over the M5 pins with no cut-out (OpenROAD's router reaches them on the track grid; other routers have not been tried); the Liberty models list `VDD` and `VSS` as plain pins; each output has one clock-to-output value, the late one (up to 23.5 ps after the earliest change at SS, 11.6 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
-| CI time | `.ci/run` passed in 747 s in a fresh clone of d096291 on this machine (15 cores); its time on CI's own machine is not measured |
+| CI time | `.ci/run` passed in 604 s in a fresh clone of 2777a38 on this machine (15 cores); its time on CI's own machine is not measured |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run it passed (2 of 2 items) |
 | Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
