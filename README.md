@@ -20,8 +20,9 @@ checks passed; not applicable: frozen, antenna, rebuilt, levels, faults),
 VIEWS PASS, and the project's own checks of the final layout passed. That is
 the release run (`runs/release_1_0.rst`, excerpts
 `runs/signoff_release_excerpt.txt` and `runs/views_check_release.txt`); every
-figure below comes from it. Later commits change documents and run records
-only.
+figure below comes from it. Later commits change documents and run records,
+and add `scripts/drc_windows.py`, which measures DRC draws and takes no part
+in the build.
 
 The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
 unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
