@@ -1,25 +1,17 @@
-# Abstract LEF of the block, from OpenROAD's abstract and the layout's shapes
-#
-# write_abstract_lef -bloat_occupied_layers covers each layer that the block
-# uses with one rectangle. On M1 to M7, where the block routes, that is what
-# it uses; the signal pins on M5 lie under that cover, and OpenROAD's
-# detailed router reaches them from outside the edge (the route read-back in
-# scripts/check_views.py). Cut-outs of a minimum spacing round each pin made
-# that router find no access point (DRT-0073), so none are made.
-# On M8 and M9 the block has only its supply straps, and the cover would
-# bar the level above from the free tracks between them, so this rewrites:
-#   - M8: the block's strap boxes;
-#   - M9: nothing besides the supply pins, which are the straps;
-#   - clk: USE CLOCK.
-# Usage: abstract_lef.py RAW_LEF SHAPES OUT_LEF
-# SHAPES holds one "LAYER X0 Y0 X1 Y1" line (um) per special-wire box that
-# flow/supply_shapes.tcl found on M8 or M9.
-
+# Abstract LEF of the block
 import re
 import sys
 
 SPECIAL_LAYERS = ("M8", "M9")
 CLOCK_PINS = ("clk",)
+
+# Clearance of the pin layer's cut-out round each signal pin
+# OpenROAD's router takes an obstruction as wide metal, and M5's spacing
+# table asks 0.072 um next to metal wider than 0.025 um. Cut-outs of 0.024,
+# 0.048 and 0.07 um left it no access point (DRT-0073), 0.072 um routed,
+# and 0.1 um keeps a margin over that.
+PIN_CLEARANCE = 0.1
+EPSILON = 0.0005
 
 
 def die(text):
@@ -31,17 +23,73 @@ def fmt(value):
     return f"{value:.4f}".rstrip("0").rstrip(".")
 
 
+def rect_line(box):
+    return "     RECT  " + " ".join(fmt(v) for v in box) + " ;"
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def intersection(first, second):
+    box = (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
+    if box[2] - box[0] > EPSILON and box[3] - box[1] > EPSILON:
+        return box
+    return None
+
+
+def in_line(shape, pin):
+    """True for a shape that continues the pin along its own track."""
+    if pin[3] - pin[1] >= pin[2] - pin[0]:
+        return shape[0] >= pin[0] - EPSILON and shape[2] <= pin[2] + EPSILON
+    return shape[1] >= pin[1] - EPSILON and shape[3] <= pin[3] + EPSILON
+
+
+def subtract(cover, holes):
+    """Rectangles that tile the cover less the holes."""
+    holes = [hole for hole in (intersection(cover, hole) for hole in holes) if hole]
+    xs = sorted({cover[0], cover[2]} | {v for hole in holes for v in (hole[0], hole[2])})
+    ys = sorted({cover[1], cover[3]} | {v for hole in holes for v in (hole[1], hole[3])})
+    rows = []
+    for y0, y1 in zip(ys, ys[1:]):
+        middle_y = (y0 + y1) / 2
+        across = [hole for hole in holes if hole[1] < middle_y < hole[3]]
+        runs = []
+        for x0, x1 in zip(xs, xs[1:]):
+            middle_x = (x0 + x1) / 2
+            if any(hole[0] < middle_x < hole[2] for hole in across):
+                continue
+            if runs and abs(runs[-1][1] - x0) < EPSILON:
+                runs[-1][1] = x1
+            else:
+                runs.append([x0, x1])
+        rows.append((y0, y1, [tuple(run) for run in runs]))
+
+    # Join runs of equal span in neighbouring rows
+    boxes = []
+    open_runs = {}
+    for y0, y1, runs in rows:
+        for run in [run for run in open_runs if run not in runs]:
+            boxes.append((run[0], open_runs.pop(run), run[1], y0))
+        for run in runs:
+            open_runs.setdefault(run, y0)
+    for run, start in open_runs.items():
+        boxes.append((run[0], start, run[1], cover[3]))
+    return sorted(boxes, key=lambda box: (box[1], box[0]))
+
+
 def main():
-    if len(sys.argv) != 4:
-        die("usage: abstract_lef.py RAW_LEF SHAPES OUT_LEF")
-    raw_lef, shapes_file, out_lef = sys.argv[1:]
+    if len(sys.argv) != 5:
+        die("usage: abstract_lef.py RAW_LEF SUPPLY_SHAPES PIN_SHAPES OUT_LEF")
+    raw_lef, supply_file, pin_file, out_lef = sys.argv[1:]
     with open(raw_lef) as raw:
         lines = raw.read().splitlines()
 
-    # Pins: shapes by layer, and supply pins' shapes
+    # Read the pins, the obstructions and the outline
     pin_boxes = {}
     supply_boxes = set()
     obstruction = {}
+    size = None
     pin = None
     use = None
     layer = None
@@ -51,7 +99,9 @@ def main():
         words = line.replace(";", " ; ").split()
         if not words:
             continue
-        if words[0] == "PIN":
+        if words[0] == "SIZE" and section is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
             pin, use, section = words[1], None, "pin"
         elif words[0] == "USE" and section == "pin":
             use = words[1]
@@ -70,9 +120,11 @@ def main():
             elif use in ("POWER", "GROUND"):
                 supply_boxes.add((layer, box))
             else:
-                pin_boxes.setdefault(layer, []).append(box)
+                pin_boxes.setdefault(layer, []).append((pin, box))
     if obs_start is None or obs_end is None:
         die(f"{raw_lef} has no OBS section")
+    if size is None:
+        die(f"{raw_lef} has no SIZE")
     for layer, boxes in obstruction.items():
         if len(boxes) != 1:
             die(f"{raw_lef}: {len(boxes)} obstruction boxes on {layer}, expected one occupied rectangle")
@@ -80,34 +132,92 @@ def main():
         if layer in SPECIAL_LAYERS:
             die(f"signal pins on {layer}, which this generator treats as a supply layer")
 
+    # Read the supply straps on M8 and M9
     special = {}
-    with open(shapes_file) as shapes:
+    with open(supply_file) as shapes:
         for number, line in enumerate(shapes, 1):
             words = line.split()
             if len(words) != 5 or words[0] not in SPECIAL_LAYERS:
-                die(f"{shapes_file} line {number}: unparsed '{line.strip()}'")
+                die(f"{supply_file} line {number}: unparsed '{line.strip()}'")
             special.setdefault(words[0], set()).add(tuple(round(float(v), 4) for v in words[1:]))
     supply_rounded = {(layer, tuple(round(v, 4) for v in box)) for layer, box in supply_boxes}
 
+    # Read the layout's shapes round the signal pins
+    pin_nets = {}
+    spacing = {}
+    shapes = {}
+    with open(pin_file) as dump:
+        for number, line in enumerate(dump, 1):
+            words = line.split()
+            try:
+                if words[0] == "PIN" and len(words) == 8:
+                    pin_nets[words[1]] = words[2]
+                elif words[0] == "SHAPE" and len(words) == 7:
+                    shapes.setdefault(words[2], []).append((words[1], tuple(float(v) for v in words[3:7])))
+                elif words[0] == "SPACING" and len(words) == 3:
+                    spacing[words[1]] = float(words[2])
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                die(f"{pin_file} line {number}: unparsed '{line.strip()}'")
+    named = {name for boxes in pin_boxes.values() for name, _ in boxes}
+    if named != set(pin_nets):
+        die(f"{pin_file} names {len(pin_nets)} signal pins, {raw_lef} {len(named)}")
+
+    # Cut the pin layer's cover round each signal pin
+    # Inside a cut-out, every shape of the layout stays covered, grown by the
+    # layer's spacing, unless it is the pin's own wire in line with the pin,
+    # because an uncovered shape is hidden from the router at the level above.
+    # M4 and M6 keep their whole cover. They take wires along their tracks
+    # only, across the pins' direction, so a cut-out there would be an island
+    # inside the cover that no wire can enter, and no via onto the pin from
+    # above or below could be reached.
+    die_box = (0.0, 0.0, size[0], size[1])
     body = ["  OBS"]
     counts = {}
+    summary = []
     for layer, boxes in obstruction.items():
         if layer in SPECIAL_LAYERS:
             continue
-        counts[layer] = 1
+        if layer not in pin_boxes:
+            counts[layer] = 1
+            body.append(f"    LAYER {layer} ;")
+            body.append(rect_line(boxes[0]))
+            continue
+        if layer not in spacing:
+            die(f"{pin_file} gives no spacing for {layer}")
+        cut_outs = []
+        kept = []
+        guarded = 0
+        for name, box in pin_boxes[layer]:
+            cut_out = intersection(grow(box, PIN_CLEARANCE), die_box)
+            cut_outs.append(cut_out)
+            found = 0
+            for owner, shape in shapes.get(layer, []):
+                if owner == pin_nets[name] and in_line(shape, box):
+                    continue
+                cover = intersection(grow(shape, spacing[layer]), cut_out)
+                if cover:
+                    kept.append(cover)
+                    found += 1
+            guarded += 1 if found else 0
+        tiles = subtract(boxes[0], cut_outs)
+        counts[layer] = len(tiles) + len(kept)
         body.append(f"    LAYER {layer} ;")
-        body.append("     RECT  " + " ".join(fmt(v) for v in boxes[0]) + " ;")
+        body.extend(rect_line(tile) for tile in tiles)
+        body.extend(rect_line(box) for box in sorted(set(kept)))
+        summary.append(f"{layer} cut out round {len(cut_outs)} pins by {PIN_CLEARANCE} um, "
+                       f"{len(kept)} shapes of the layout kept covered round {guarded} of them")
     for layer in SPECIAL_LAYERS:
         own = sorted(box for box in special.get(layer, ()) if (layer, box) not in supply_rounded)
         counts[layer] = len(own)
         if own:
             body.append(f"    LAYER {layer} ;")
-            for box in own:
-                body.append("     RECT  " + " ".join(fmt(v) for v in box) + " ;")
+            body.extend(rect_line(box) for box in own)
     body.append("  END")
 
+    # Mark the clock pin
     out = lines[:obs_start] + body + lines[obs_end + 1:]
-    # The clock pin's use
     text = "\n".join(out) + "\n"
     for name in CLOCK_PINS:
         pattern = re.compile(r"(  PIN %s\n(?:    DIRECTION \w+ ;\n)?)    USE SIGNAL ;" % re.escape(name))
@@ -116,8 +226,10 @@ def main():
             die(f"pin {name} with USE SIGNAL not found once in {raw_lef}")
     with open(out_lef, "w") as lef:
         lef.write(text)
-    summary = ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))
-    print(f"abstract_lef: {out_lef}: obstruction rectangles {summary}")
+    for line in summary:
+        print(f"abstract_lef: {line}")
+    counted = ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))
+    print(f"abstract_lef: {out_lef}: obstruction rectangles {counted}")
 
 
 if __name__ == "__main__":

@@ -44,18 +44,25 @@ if { $mode eq "shift" } {
 }
 
 # The timing model, written at this corner alone
+# write_timing_model lists VDD and VSS as plain inputs, so they are turned
+# into supply pins at the voltage of the corner's first cell library.
 write_timing_model -scene $corner $out/jaconet_eq_$corner.lib
+set kit_library [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+exec python3 flow/liberty_supply.py $out/jaconet_eq_$corner.lib $kit_library >@ stdout
 puts "write_views: $out/jaconet_eq_$corner.lib"
 
 # The corner-free views, written with the slow corner's session
-# The abstract's M8 and M9 obstructions are the supply straps themselves
-# (flow/abstract_lef.py).
+# The abstract's M8 and M9 obstructions are the supply straps themselves,
+# and its pin layer is cut out round each signal pin (flow/abstract_lef.py).
 if { $corner eq "slow" } {
   source flow/supply_shapes.tcl
+  source flow/pin_shapes.tcl
   write_abstract_lef -bloat_occupied_layers $out/jaconet_eq.lef.raw
   write_supply_shapes $out/jaconet_eq.lef.shapes
-  exec python3 flow/abstract_lef.py $out/jaconet_eq.lef.raw $out/jaconet_eq.lef.shapes $out/jaconet_eq.lef >@ stdout
-  file delete $out/jaconet_eq.lef.raw $out/jaconet_eq.lef.shapes
+  write_pin_shapes $out/jaconet_eq.lef.pins 0.3
+  exec python3 flow/abstract_lef.py $out/jaconet_eq.lef.raw $out/jaconet_eq.lef.shapes $out/jaconet_eq.lef.pins \
+    $out/jaconet_eq.lef >@ stdout
+  file delete $out/jaconet_eq.lef.raw $out/jaconet_eq.lef.shapes $out/jaconet_eq.lef.pins
   write_verilog $out/jaconet_eq.v
   write_sdc -no_timestamp $out/jaconet_eq_func.sdc
   puts "write_views: $out/jaconet_eq.lef, jaconet_eq.v and jaconet_eq_func.sdc"

@@ -1,6 +1,7 @@
 # Hand-off view read-back
 
 import argparse
+import glob
 import gzip
 import math
 import os
@@ -31,12 +32,15 @@ CORNER_LIBRARY = {"slow": "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "fast": "asa
 SIGNAL_LAYERS = ["M%d" % layer for layer in range(1, 8)]
 SUPPLY_LAYER = "M9"
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 SOUTH_PORTS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
 KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\S* has no liberty cell")]
 # The route session reads no Liberty, so the global router has no timing.
 ROUTE_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master \S+ has no liberty cell"),
                   re.compile(r"\[WARNING GRT-0300\] Timing is not available")]
 EDGE_EPSILON = 0.0005
+# Shapes of the layout are held to the abstract this far round each pin
+PIN_REACH = 0.3
 LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "MACRO", "CLASS", "FOREIGN",
                 "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT",
                 "OBS", "END", "PROPERTY"}
@@ -46,6 +50,8 @@ parser.add_argument("views", help="folder that 'make -f Makefile.flow flow-views
 parser.add_argument("--work", default="build/views_check", help="scratch folder for the sessions")
 parser.add_argument("--threads", type=int, default=4, help="threads for all sessions together")
 parser.add_argument("--die", default="flow/die.mk", help="file with the die's DIE_AREA")
+parser.add_argument("--layout", help="DEF of the layout that the views were written from")
+parser.add_argument("--tech-lef", help="technology LEF of the kit")
 parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="arc tolerance in ps")
 args = parser.parse_args()
 
@@ -353,16 +359,390 @@ else:
     if missing:
         fail(f"LEF has no obstruction on {missing}")
     say(f"LEF: obstructions on {sorted(obstructions)}")
-# The signal pins lie under the cover of M1 to M7, and the route below shows
-# that OpenROAD's router reaches them; a supply pin under an obstruction fails.
 covered_supply = [name for name in covered if name in SUPPLY_PINS]
 if covered_supply:
     fail(f"LEF obstructions cover the supply pins {covered_supply} on {SUPPLY_LAYER}")
 covered_signal = [name for name in covered if name not in SUPPLY_PINS]
 if covered_signal:
-    notes.append(f"the LEF's cover of M1 to M7 lies over {len(covered_signal)} signal pins on their own layer "
-                 f"(first {covered_signal[:3]}), with no cut-out; the route read-back shows whether a router "
-                 f"reaches them")
+    fail(f"LEF obstructions lie over {len(covered_signal)} signal pins on their own layer "
+         f"(first {covered_signal[:3]}), which have no cut-out")
+
+
+# Read the technology's layers and vias
+def read_tech_lef(path):
+    layers = {}
+    order = []
+    vias = {}
+    section = None
+    quoted = False
+    with open(path) as lef:
+        for raw in lef:
+            line = raw.split("#")[0]
+            if quoted or line.count('"') % 2:
+                quoted = quoted != (line.count('"') % 2 == 1)
+                continue
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if section is None and words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"):
+                section = (words[0], words[1])
+                if words[0] == "LAYER":
+                    layers[words[1]] = {}
+                    order.append(words[1])
+                elif words[0] == "VIA":
+                    vias[words[1]] = []
+                    via_layer = None
+            elif section is None and words[0] in ("UNITS", "PROPERTYDEFINITIONS"):
+                section = (words[0], words[0])
+            elif words[0] == "END" and section and len(words) > 1 and words[1] == section[1]:
+                section = None
+            elif section and section[0] == "LAYER" and words[0] in ("TYPE", "WIDTH", "SPACING"):
+                layers[section[1]].setdefault(words[0].lower(), words[1])
+            elif section and section[0] == "VIA" and words[0] == "LAYER":
+                via_layer = words[1]
+            elif section and section[0] == "VIA" and words[0] == "RECT":
+                vias[section[1]].append((via_layer, tuple(float(value) for value in words[1:5])))
+    return layers, order, vias
+
+
+def def_tokens(text):
+    return re.findall(r"[()]|;|[^\s();]+", text)
+
+
+def def_statements(lines):
+    """Statements of a DEF section, one list of tokens each."""
+    tokens = []
+    for line in lines:
+        tokens.extend(def_tokens(line))
+        if tokens and tokens[-1] == ";":
+            yield tokens
+            tokens = []
+
+
+# Read the layout's shapes on the pin layer from its DEF
+# Regular wires end half their width past each point and special wires at
+# the point, unless the point gives its own extension.
+def read_def_shapes(path, pin_layer, tech_layers, tech_order, tech_vias, keep):
+    sections = {}
+    units = None
+    current = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if current is None:
+                if words[0] == "UNITS" and len(words) >= 4:
+                    units = float(words[3])
+                elif words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS",
+                                  "NETS") and len(words) >= 2:
+                    current = words[0]
+                    sections[current] = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == current:
+                current = None
+            else:
+                sections[current].append(line)
+    if units is None:
+        raise ValueError("no UNITS DISTANCE")
+    for name in ("VIAS", "PINS", "NETS", "SPECIALNETS", "COMPONENTS"):
+        if name not in sections:
+            raise ValueError(f"no {name} section")
+    metals = [layer for layer in tech_order if tech_layers[layer].get("type") == "ROUTING"]
+    width_of = {layer: float(tech_layers[layer]["width"]) for layer in metals if "width" in tech_layers[layer]}
+
+    # Vias of the technology and of the layout
+    vias = {name: [(layer, box) for layer, box in boxes] for name, boxes in tech_vias.items()}
+    for tokens in def_statements(sections["VIAS"]):
+        name = tokens[1]
+        boxes = []
+        params = {}
+        index = 2
+        while index < len(tokens):
+            if tokens[index] == "+" and tokens[index + 1] == "RECT":
+                layer = tokens[index + 2]
+                x0, y0, x1, y1 = (float(tokens[i]) / units for i in (index + 4, index + 5, index + 8, index + 9))
+                boxes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                index += 11
+            elif tokens[index] == "+" and tokens[index + 1] == "POLYGON":
+                raise ValueError(f"via {name} has a POLYGON, which this check does not read")
+            elif tokens[index] == "+":
+                key = tokens[index + 1]
+                end = index + 2
+                while end < len(tokens) and tokens[end] not in ("+", ";"):
+                    end += 1
+                params[key] = tokens[index + 2:end]
+                index = end
+            else:
+                index += 1
+        if "VIARULE" in params:
+            cut_x, cut_y = (float(v) / units for v in params["CUTSIZE"])
+            space_x, space_y = (float(v) / units for v in params["CUTSPACING"])
+            bottom_x, bottom_y, top_x, top_y = (float(v) / units for v in params["ENCLOSURE"])
+            rows, columns = (int(v) for v in params.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = (float(v) / units for v in params.get("ORIGIN", ["0", "0"]))
+            offsets = [float(v) / units for v in params.get("OFFSET", ["0", "0", "0", "0"])]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            bottom, _, top = params["LAYERS"]
+            for layer, enclose_x, enclose_y, shift_x, shift_y in (
+                    (bottom, bottom_x, bottom_y, offsets[0], offsets[1]),
+                    (top, top_x, top_y, offsets[2], offsets[3])):
+                centre_x, centre_y = origin_x + shift_x, origin_y + shift_y
+                boxes.append((layer, (centre_x - half_x - enclose_x, centre_y - half_y - enclose_y,
+                                      centre_x + half_x + enclose_x, centre_y + half_y + enclose_y)))
+        vias[name] = boxes
+
+    # Rules of wider wires
+    rule_width = {}
+    for tokens in def_statements(sections.get("NONDEFAULTRULES", [])):
+        rule = tokens[1]
+        for index, token in enumerate(tokens):
+            if token == "LAYER" and tokens[index + 2] == "WIDTH":
+                rule_width[(rule, tokens[index + 1])] = float(tokens[index + 3]) / units
+
+    # Pins' nets and the masters in use
+    pin_net = {}
+    for tokens in def_statements(sections["PINS"]):
+        if "NET" in tokens:
+            pin_net[tokens[1]] = tokens[tokens.index("NET") + 1]
+    masters = {tokens[2] for tokens in def_statements(sections["COMPONENTS"])}
+
+    shapes = []
+
+    def add(owner, layer, box):
+        if layer == pin_layer and keep(box):
+            shapes.append((owner, box))
+
+    def add_via(owner, name, x, y):
+        if name not in vias:
+            raise ValueError(f"via {name} of net {owner} is not defined")
+        for layer, box in vias[name]:
+            add(owner, layer, (x + box[0], y + box[1], x + box[2], y + box[3]))
+
+    def other_layer(name, layer):
+        metal = [via_layer for via_layer, _ in vias[name] if via_layer in width_of]
+        others = [via_layer for via_layer in metal if via_layer != layer]
+        return others[0] if others else layer
+
+    for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        for tokens in def_statements(sections[section]):
+            owner = tokens[1]
+            rule = tokens[tokens.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in tokens else None
+            index = 2
+            routing = False
+            layer = None
+            width = 0.0
+            last = None
+            while index < len(tokens):
+                token = tokens[index]
+                if token == "+" and tokens[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    routing = True
+                    index += 1
+                    token = "NEW"
+                elif token == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK") and routing:
+                    index += 3
+                    continue
+                elif token == "+" and tokens[index + 1] == "RECT" and special:
+                    x0, y0, x1, y1 = (float(tokens[i]) / units for i in (index + 4, index + 5, index + 8, index + 9))
+                    add(owner, tokens[index + 2], (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                    index += 11
+                    continue
+                elif token == "+" and tokens[index + 1] == "POLYGON" and special:
+                    raise ValueError(f"special net {owner} has a POLYGON, which this check does not read")
+                elif token == "+":
+                    routing = False
+                    index += 1
+                    continue
+                if not routing:
+                    index += 1
+                    continue
+                if token == "NEW":
+                    layer = tokens[index + 1]
+                    index += 2
+                    last = None
+                    taper = False
+                    if special:
+                        width = float(tokens[index]) / units
+                        index += 1
+                    while index < len(tokens) and tokens[index] in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+                        taper = taper or tokens[index] == "TAPER"
+                        index += 1 if tokens[index] == "TAPER" else 2
+                    if not special:
+                        width = rule_width.get((rule, layer), width_of.get(layer, 0.0)) if rule and not taper \
+                            else width_of.get(layer, 0.0)
+                elif token == "(":
+                    close = tokens.index(")", index)
+                    values = tokens[index + 1:close]
+                    x = last[0] if values[0] == "*" else float(values[0]) / units
+                    y = last[1] if values[1] == "*" else float(values[1]) / units
+                    extension = float(values[2]) / units if len(values) > 2 else (0.0 if special else width / 2)
+                    point = (x, y, extension)
+                    if last is not None:
+                        x0, y0, e0 = last
+                        half = width / 2
+                        if abs(x0 - x) < 1e-9:
+                            low, high = (last, point) if y0 <= y else (point, last)
+                            add(owner, layer, (x - half, low[1] - low[2], x + half, high[1] + high[2]))
+                        else:
+                            low, high = (last, point) if x0 <= x else (point, last)
+                            add(owner, layer, (low[0] - low[2], y - half, high[0] + high[2], y + half))
+                    last = point
+                    index = close + 1
+                elif token == "RECT":
+                    dx0, dy0, dx1, dy1 = (float(tokens[i]) / units for i in (index + 2, index + 3, index + 4, index + 5))
+                    add(owner, layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))
+                    index += 7
+                elif token == "VIRTUAL":
+                    close = tokens.index(")", index)
+                    last = (float(tokens[index + 2]) / units, float(tokens[index + 3]) / units, width / 2)
+                    index = close + 1
+                elif token == "MASK":
+                    index += 2
+                elif token == ";":
+                    index += 1
+                else:
+                    add_via(owner, token, last[0], last[1])
+                    layer = other_layer(token, layer)
+                    if not special:
+                        width = rule_width.get((rule, layer), width_of.get(layer, 0.0)) if rule and not taper \
+                            else width_of.get(layer, 0.0)
+                    index += 1
+
+    # Blockages on the pin layer
+    for tokens in def_statements(sections.get("BLOCKAGES", [])):
+        if tokens[1] == "LAYER" and tokens[2] == pin_layer:
+            for index, token in enumerate(tokens):
+                if token == "RECT":
+                    x0, y0, x1, y1 = (float(tokens[i]) / units for i in (index + 2, index + 3, index + 6, index + 7))
+                    add("BLOCKAGE", pin_layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return shapes, pin_net, masters
+
+
+def subtract_boxes(box, covers):
+    """Parts of a box that no cover reaches."""
+    pieces = [box]
+    for cover in covers:
+        remaining = []
+        for piece in pieces:
+            if not overlaps(piece, cover):
+                remaining.append(piece)
+                continue
+            x0, y0, x1, y1 = piece
+            if cover[0] > x0:
+                remaining.append((x0, y0, cover[0], y1))
+            if cover[2] < x1:
+                remaining.append((cover[2], y0, x1, y1))
+            low_x, high_x = max(x0, cover[0]), min(x1, cover[2])
+            if cover[1] > y0:
+                remaining.append((low_x, y0, high_x, cover[1]))
+            if cover[3] < y1:
+                remaining.append((low_x, cover[3], high_x, y1))
+        pieces = [piece for piece in remaining
+                  if piece[2] - piece[0] > EDGE_EPSILON and piece[3] - piece[1] > EDGE_EPSILON]
+    return pieces
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def clip(box, limit):
+    box = (max(box[0], limit[0]), max(box[1], limit[1]), min(box[2], limit[2]), min(box[3], limit[3]))
+    return box if box[2] - box[0] > EDGE_EPSILON and box[3] - box[1] > EDGE_EPSILON else None
+
+
+outline = (0.0, 0.0, width, height)
+
+
+# Hold each cut-out of the pin layer to the layout's own shapes
+# Round every signal pin, no shape of the layout may lie uncovered, grown by
+# the layer's spacing, except the pin's own wire in line with the pin.
+# The shapes are read from the layout's DEF, apart from the LEF writer's
+# query of the database.
+pin_layer_names = sorted({layer for pin in signal_pins.values() for layer, _ in pin["shapes"]})
+if len(pin_layer_names) != 1:
+    fail(f"signal pins on {pin_layer_names}, where the cut-out check expects one layer")
+elif not args.layout or not os.path.isfile(args.layout):
+    fail(f"layout DEF {args.layout} missing, so the cut-outs can't be held to the layout")
+elif not args.tech_lef or not os.path.isfile(args.tech_lef):
+    fail(f"technology LEF {args.tech_lef} missing, so the cut-outs can't be held to the layout")
+else:
+    pin_layer = pin_layer_names[0]
+    say(f"reading the {pin_layer} shapes of the layout in {args.layout}")
+    tech_layers, tech_order, tech_vias = read_tech_lef(args.tech_lef)
+    layer_spacing = float(tech_layers.get(pin_layer, {}).get("spacing", "nan"))
+    if not math.isfinite(layer_spacing):
+        fail(f"technology LEF {args.tech_lef} gives no spacing for {pin_layer}")
+    pin_list = sorted((box, name) for name, pin in signal_pins.items() for layer, box in pin["shapes"])
+    pin_bins = {}
+    for box, name in pin_list:
+        near = grown(box, PIN_REACH)
+        for column in range(int(near[0]), int(near[2]) + 1):
+            pin_bins.setdefault(column, []).append((near, box, name))
+
+    def near_pins(box):
+        found = {}
+        for column in range(int(box[0]), int(box[2]) + 1):
+            for near, pin_box, name in pin_bins.get(column, []):
+                if overlaps(box, near):
+                    found[name] = pin_box
+        return found
+
+    try:
+        layout_shapes, pin_net, masters = read_def_shapes(
+            args.layout, pin_layer, tech_layers, tech_order, tech_vias, lambda box: bool(near_pins(box)))
+    except (ValueError, IndexError, KeyError) as error:
+        layout_shapes = None
+        fail(f"layout DEF {args.layout} not read: {error}")
+    if not layout_shapes:
+        fail(f"layout DEF {args.layout} gave no {pin_layer} shape near the signal pins")
+    elif math.isfinite(layer_spacing):
+        defined = set()
+        shaped = set()
+        for lef in glob.glob(os.path.join(os.path.dirname(args.tech_lef), "*.lef")):
+            with open(lef) as library:
+                text = library.read()
+            for macro_name, body in re.findall(r"\nMACRO (\S+)(.*?)\nEND \1\b", text, re.S):
+                defined.add(macro_name)
+                if re.search(r"LAYER %s\s*;" % pin_layer, body):
+                    shaped.add(macro_name)
+        if masters - defined:
+            fail(f"cells {sorted(masters - defined)[:3]} of the layout are in no LEF beside {args.tech_lef}")
+        if masters & shaped:
+            fail(f"cells {sorted(masters & shaped)[:3]} have {pin_layer} shapes, which this check does not place")
+        exposed = {}
+        guarded = set()
+        for owner, box in layout_shapes:
+            for name, pin_box in near_pins(box).items():
+                tall = pin_box[3] - pin_box[1] >= pin_box[2] - pin_box[0]
+                in_line = (box[0] >= pin_box[0] - EDGE_EPSILON and box[2] <= pin_box[2] + EDGE_EPSILON) if tall \
+                    else (box[1] >= pin_box[1] - EDGE_EPSILON and box[3] <= pin_box[3] + EDGE_EPSILON)
+                if owner == pin_net.get(name) and in_line:
+                    continue
+                guarded.add(name)
+                region = clip(clip(grown(box, layer_spacing), grown(pin_box, PIN_REACH)), outline)
+                if region is None:
+                    continue
+                covers = [cover for cover in obstructions.get(pin_layer, []) if overlaps(cover, region)]
+                if subtract_boxes(region, covers):
+                    exposed.setdefault(name, []).append((owner, box))
+        unnamed = sorted(name for name in signal_pins if name not in pin_net)
+        if unnamed:
+            fail(f"layout DEF names no net for {len(unnamed)} LEF pins (first {unnamed[:3]})")
+        opened = 0
+        for box, name in pin_list:
+            if subtract_boxes(clip(grown(box, 0.01), outline), obstructions.get(pin_layer, []) + [box]):
+                opened += 1
+        say(f"cut-outs: {opened} of {len(pin_list)} signal pins have a cut-out on {pin_layer}; "
+            f"{len(layout_shapes)} layout shapes within {PIN_REACH} um of them, other shapes than the pin's own "
+            f"wire near {len(guarded)} pins, uncovered within {layer_spacing} um round {len(exposed)} pins")
+        for name, found in sorted(exposed.items())[:10]:
+            owner, box = found[0]
+            say(f"  {name}: {len(found)} shapes uncovered, first of {owner} at "
+                f"({box[0]:.3f}, {box[1]:.3f}) ({box[2]:.3f}, {box[3]:.3f})")
+        if exposed:
+            fail(f"LEF cut-outs uncover {sum(len(found) for found in exposed.values())} shapes of the layout "
+                 f"round {len(exposed)} signal pins (first {sorted(exposed)[:3]})")
 
 # Check each model's corner
 say("reading the Liberty headers")
@@ -379,6 +759,19 @@ def liberty_header(path):
             if match:
                 found[match.group(1)] = float(match.group(2))
             if len(found) == 3 or re.match(r"\s*cell\s*\(", line):
+                break
+    return found
+
+
+def liberty_voltage_maps(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    found = {}
+    with opener(path, "rt") as liberty:
+        for line in liberty:
+            match = re.match(r"\s*voltage_map\s*\(\s*\"?(\w+)\"?\s*,\s*([-\d.eE+]+)\s*\)", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            if re.match(r"\s*cell\s*\(", line):
                 break
     return found
 
@@ -409,6 +802,27 @@ for corner in CORNERS:
     else:
         say(f"jaconet_eq_{corner}.lib: {header['nom_voltage']} V, {header['nom_temperature']} C, as the kit's {corner} corner")
     models[corner] = liberty_clock_tree(view)
+
+    # Check the supply pins and their rails against the kit's
+    text = open(view).read()
+    kit_maps = liberty_voltage_maps(kit)
+    view_maps = liberty_voltage_maps(view)
+    for name, kind in SUPPLY_PG_TYPES.items():
+        group = re.search(r"\bpg_pin\s*\(\s*\"?%s\"?\s*\)\s*\{([^}]*)\}" % name, text)
+        if not group:
+            fail(f"jaconet_eq_{corner}.lib has no pg_pin {name}")
+            continue
+        pg_type = re.search(r"pg_type\s*:\s*(\w+)", group.group(1))
+        voltage_name = re.search(r"voltage_name\s*:\s*(\w+)", group.group(1))
+        if not pg_type or pg_type.group(1) != kind or not voltage_name:
+            fail(f"jaconet_eq_{corner}.lib pg_pin {name} is not a {kind} with a voltage_name")
+            continue
+        rail = voltage_name.group(1)
+        if rail not in view_maps or name not in kit_maps or abs(view_maps[rail] - kit_maps[name]) > 1e-6:
+            fail(f"jaconet_eq_{corner}.lib puts {name} on {rail} at {view_maps.get(rail)} V, "
+                 f"the kit's {corner} corner at {kit_maps.get(name)} V")
+        else:
+            say(f"jaconet_eq_{corner}.lib: {name} is a {kind} pg_pin at {view_maps[rail]} V")
 
 # Split the delivered constraints
 def read_sdc(mode):
@@ -498,6 +912,16 @@ with open(os.path.join(work, "wrapper.v"), "w") as wrapper:
     connections = ",\n    ".join(f".{name}({name})" for name in buses)
     wrapper.write(f"  {DESIGN} block (\n    {connections});\nendmodule\n")
 
+# Write the same wrapper with the supplies connected, as a chip netlist has them
+with open(os.path.join(work, "wrapper.v")) as wrapper:
+    text = wrapper.read()
+supplies = list(SUPPLY_PINS)
+text = text.replace(f"module {DESIGN}_wrapper (", f"module {DESIGN}_wrapper ({', '.join(supplies)}, ", 1)
+text = text.replace(";\n", ";\n" + "".join(f"  input {name};\n" for name in supplies), 1)
+text = text.replace(" block (\n", " block (\n" + "".join(f"    .{name}({name}),\n" for name in supplies), 1)
+with open(os.path.join(work, "wrapper_supply.v"), "w") as wrapper:
+    wrapper.write(text)
+
 # Time the block and the model, one corner a session
 flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
@@ -531,7 +955,7 @@ def session(job):
 
 # The typical corner has no view, and its session gives the insertion delay only.
 jobs = [("slow", "route")] + \
-    [(corner, part) for corner in CORNERS for part in ("block", "model", "shift", "shift_arcs")] + \
+    [(corner, part) for corner in CORNERS for part in ("block", "model", "supply", "shift", "shift_arcs")] + \
     [("typical", "block")]
 with ThreadPoolExecutor(max_workers=workers) as pool:
     outcomes = list(pool.map(session, jobs))
@@ -551,7 +975,7 @@ for (corner, part), code, log_path, result_path in outcomes:
     if not os.path.isfile(result_path):
         fail(f"{part} session at {corner} wrote no {result_path}")
         continue
-    found = {"ARC": {}, "FIGURE": {}, "PIN": {}, "REFERENCE": {}, "UNANNOTATED": []}
+    found = {"ARC": {}, "FIGURE": {}, "PIN": {}, "REFERENCE": {}, "UNANNOTATED": [], "UNCONSTRAINED": []}
     for number, line in enumerate(open(result_path), 1):
         words = line.split()
         try:
@@ -562,8 +986,8 @@ for (corner, part), code, log_path, result_path in outcomes:
                 found["FIGURE"][words[1]] = float(words[2])
             elif words[0] == "PIN" and len(words) == 3:
                 found["PIN"][words[2]] = words[1]
-            elif words[0] == "UNANNOTATED" and len(words) == 2:
-                found["UNANNOTATED"].append(words[1])
+            elif words[0] in ("UNANNOTATED", "UNCONSTRAINED") and len(words) == 2:
+                found[words[0]].append(words[1])
             elif words[0] == "REFERENCE" and len(words) == 3:
                 found["REFERENCE"][words[2]] = int(words[1])
             else:
@@ -578,6 +1002,30 @@ for (corner, part), code, log_path, result_path in outcomes:
                  f"(first {found['UNANNOTATED'][:3]})")
     if code == 0:
         results[(corner, part)] = found
+
+# The models read as a chip reads them, with the supplies connected
+inputs = sum(1 for direction in ports.values() if direction == "input")
+for corner in CORNERS:
+    supply = results.get((corner, "supply"))
+    if not supply or "block_inputs" not in supply["FIGURE"]:
+        fail(f"no supply session at {corner}")
+        continue
+    signal_supplies = sorted(name for name in supply["PIN"] if name in SUPPLY_PINS)
+    if signal_supplies:
+        fail(f"jaconet_eq_{corner}.lib: OpenSTA reads {signal_supplies} as signal pins "
+             f"({', '.join(supply['PIN'][name] for name in signal_supplies)})")
+    # Inputs held by case analysis carry no arrival
+    held = [name for name in supply["UNCONSTRAINED"] if name.split("/", 1)[-1] in constant_ports]
+    unconstrained = [name for name in supply["UNCONSTRAINED"] if name not in held]
+    if unconstrained:
+        fail(f"jaconet_eq_{corner}.lib: {len(unconstrained)} inputs of the copy unconstrained "
+             f"in a chip's session (first {unconstrained[:3]})")
+    if supply["FIGURE"]["block_inputs"] != inputs:
+        fail(f"jaconet_eq_{corner}.lib: the copy has {supply['FIGURE']['block_inputs']:.0f} inputs, "
+             f"the netlist {inputs}")
+    say(f"supply at {corner}: {supply['FIGURE']['block_inputs']:.0f} inputs of the copy, "
+        f"{len(unconstrained)} unconstrained and {len(held)} held by case analysis, VDD and VSS "
+        f"{'read as signal pins' if signal_supplies else 'not among the signal pins'}")
 
 # The route of the wrapper's port nets
 route = results.get(("slow", "route"))
@@ -635,8 +1083,9 @@ for corner in CORNERS:
     model_pins = {name: direction for name, direction in model["PIN"].items()
                   if name not in buses and name not in SUPPLY_PINS}
     supplies = sorted(set(model["PIN"]) & set(SUPPLY_PINS))
-    if supplies and corner == CORNERS[0]:
-        notes.append(f"the timing models declare {supplies} as plain input pins, not as pg_pin")
+    if supplies:
+        fail(f"jaconet_eq_{corner}.lib gives OpenSTA {supplies} as signal pins "
+             f"({', '.join(model['PIN'][name] for name in supplies)})")
     absent = sorted(set(ports) - set(model_pins))
     if absent:
         fail(f"jaconet_eq_{corner}.lib lacks {len(absent)} ports of the netlist (first {absent[:3]})")

@@ -54,6 +54,48 @@ if { $part eq "route" } {
   exit
 }
 
+# Read the timing model as a chip does, with the supplies connected
+# A supply that the model gives as a signal pin is an input of the copy
+# that no port delay reaches.
+if { $part eq "supply" } {
+  read_lef $::env(TECH_LEF)
+  read_lef $views/jaconet_eq.lef
+  read_liberty $views/jaconet_eq_$view_corner.lib
+  read_verilog $work/wrapper_supply.v
+  link_design jaconet_eq_wrapper
+  read_sdc $work/constraints.model.sdc
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if { [get_name $port] ni {clk VDD VSS} } {
+      lappend data_inputs $port
+    }
+  }
+  set_input_delay 0 -clock clk $data_inputs
+  set_output_delay 0 -clock clk [all_outputs]
+  report_worst_slack -max -digits 1
+  foreach name {VDD VSS} {
+    set pin [get_lib_pins -quiet jaconet_eq/jaconet_eq/$name]
+    if { $pin ne "" } {
+      puts $out "PIN [get_property $pin direction] $name"
+    }
+  }
+  set inputs 0
+  foreach pin [get_pins block/*] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    incr inputs
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e20 } {
+      puts $out "UNCONSTRAINED [get_full_name $pin]"
+    }
+  }
+  puts $out "FIGURE block_inputs $inputs"
+  close $out
+  puts "check_views: supply at $view_corner written to $work/$part.$view_corner.txt"
+  exit
+}
+
 # Load the block (netlist and SPEF) or the wrapper around the timing model
 if { $part in {block shift shift_arcs} } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
