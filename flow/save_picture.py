@@ -24,7 +24,23 @@ CORE_COLOUR = (45, 45, 52)
 MACRO_COLOUR = (150, 150, 160)
 PIN_EDGE_COLOUR = (255, 220, 0)
 BLOCKAGE_COLOUR = (80, 60, 60)
-PORT_COLOUR = (255, 255, 255)
+PORT_COLOUR = PIN_EDGE_COLOUR
+TEXT_COLOUR = (220, 220, 220)
+LEGEND = [(unit[2:], colour) for unit, colour in UNIT_COLOURS.items()] + [
+    ("other", OTHER_COLOUR), ("memory", MACRO_COLOUR), ("pins", PIN_EDGE_COLOUR), ("halo", BLOCKAGE_COLOUR)]
+
+# Legend font, 5 x 7 pixels, two hex digits a row from the top
+FONT = {
+    "a": "00000e010f110f", "b": "1010161911111e", "c": "00000e1010110e", "d": "01010d1311110f",
+    "e": "00000e111f100e", "f": "0609081c080808", "g": "000f11110f010e", "h": "10101619111111",
+    "i": "04000c0404040e", "j": "0200060202120c", "k": "10101214181412", "l": "0c04040404040e",
+    "m": "00001a15151111", "n": "00001619111111", "o": "00000e1111110e", "p": "00001e111e1010",
+    "q": "00000d130f0101", "r": "00001619101010", "s": "00000e100e011e", "t": "08081c08080906",
+    "u": "0000111111130d", "v": "00001111110a04", "w": "0000111115150a",
+    "x": "0000110a040a11", "y": "000011110f010e", "z": "00001f0204081f", "_": "0000000000001f",
+    "-": "0000000e000000", " ": "00000000000000",
+}
+FONT_SCALE = 2
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -94,6 +110,44 @@ for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():
             fill(odb.Rect(box.xMin(), box.yMin(), box.xMax() + int(0.1 / scale), box.yMax() + int(0.1 / scale)), PORT_COLOUR)
+
+# Add the legend below the layout, one swatch and name an entry
+def text_width(text):
+    return len(text) * 6 * FONT_SCALE
+
+
+def draw_text(rows, x, y, text):
+    for char in text:
+        glyph = FONT.get(char, FONT[" "])
+        for line in range(7):
+            bits = int(glyph[2 * line:2 * line + 2], 16)
+            for column in range(5):
+                if bits & (0x10 >> column):
+                    for dy in range(FONT_SCALE):
+                        row = rows[y + line * FONT_SCALE + dy]
+                        start = 3 * (x + column * FONT_SCALE)
+                        row[start:start + 3 * FONT_SCALE] = bytes(TEXT_COLOUR) * FONT_SCALE
+        x += 6 * FONT_SCALE
+
+
+swatch = 7 * FONT_SCALE
+line_height = swatch + 8
+places = []
+x = y = 8
+for name, colour in LEGEND:
+    entry = swatch + 6 + text_width(name)
+    if x + entry > width - 8:
+        x = 8
+        y += line_height
+    places.append((x, y, name, colour))
+    x += entry + 18
+legend = [bytearray(BACKGROUND * width) for _ in range(y + line_height)]
+for x, y, name, colour in places:
+    for row in legend[y:y + swatch]:
+        row[3 * x:3 * (x + swatch)] = bytes(colour) * swatch
+    draw_text(legend, x + swatch + 6, y, name)
+pixels += legend
+height = len(pixels)
 
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)

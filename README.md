@@ -10,6 +10,16 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 
 ![Final layout, coloured by unit](runs/layout.png)
 
+| Colour | Unit | Colour | Unit |
+|---|---|---|---|
+| yellow | `stream_in` | pink | `overlap_select` |
+| orange | `record_control` | cyan | `dfe` |
+| brown | `config_regs` | white | `stream_out` |
+| red | `framer` | grey | hold, clock-tree and port buffers at the top level |
+| blue | `fft_forward` | light grey | memories |
+| purple | `spectral_mul` | gold | memory pin edges and ports |
+| green | `fft_inverse` | dark brown | placement halos at the memories' pin edges |
+
 ## Status
 
 **SIGNOFF PASS, release 1.0.** Release 1.0 is commit 68c24aa. In a fresh
