@@ -14,7 +14,10 @@ Every figure names the run that gave it. Layout figures come from the
 release run of release 1.0, commit 68c24aa (run record *Release 1.0*), in
 a fresh clone with an empty ``build/``: the *sign-off run* is ``make
 signoff`` there, and the *views check* is the ``make views`` that followed
-it on the same layout.
+it on the same layout. The abstract's cut-outs and the models' supply pins
+came later, and their figures come from the views written and checked again
+from the release layout with the current scripts (*views rerun*, run record
+*Views: pin access and supply pins*).
 
 Hand-off views
 --------------
@@ -40,8 +43,9 @@ contains the fabric's driver.
    * - ``jaconet_eq.lef``
      - Abstract: outline, signal pins (``clk`` as ``USE CLOCK``), the M9
        supply straps as ``VDD`` and ``VSS`` pins, and obstructions: the whole
-       block on M1 to M7, where it routes, and its M8 supply straps on M8.
-       M9 holds nothing besides the supply pins.
+       block on M1 to M7, where it routes, with a cut-out round each signal
+       pin on M5, and its M8 supply straps on M8. M9 holds nothing besides
+       the supply pins.
      - Floorplan and routing
    * - ``jaconet_eq.v``
      - Final netlist, flat
@@ -61,8 +65,9 @@ contains the fabric's driver.
      - Timing of one copy alone in the shift mode
    * - ``jaconet_eq_slow.lib``, ``jaconet_eq_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), mode
-       ``func``. ``VDD`` and ``VSS`` appear in them as plain input pins,
-       not as ``pg_pin``.
+       ``func``. ``VDD`` and ``VSS`` are supply pins (``pg_pin``, primary
+       power and ground), and ``voltage_map`` puts them at the corner's
+       0.63 or 0.77 V and at 0 V, as the kit's cell libraries do.
      - Chip timing, setup at SS and hold at SS and FF
 
 You can check a set of views with ``make -f Makefile.flow flow-views-check
@@ -79,6 +84,17 @@ nets to a copy of the abstract with OpenROAD's global and detailed routers
 (it fails on any unreached pin or violation), times the shift constraints
 and the scan ports in the shift mode, and reports the insertion delay at
 SS, TT and FF.
+
+Two parts of the check hold the views to what they stand for. The first
+reads every M5 shape within 0.3 um of a signal pin from the layout's DEF,
+apart from the LEF writer's own query of the database, and fails if one of
+them, grown by the M5 spacing of 0.024 um, reaches an uncovered part of the
+abstract. Only the pin's own wire in line with the pin may lie uncovered.
+The second reads each timing model as a chip does, in a wrapper whose
+netlist connects ``VDD`` and ``VSS``, with a clock and port delays. It fails
+if OpenSTA takes either supply for a signal pin or finds an input of the
+copy that no port delay reaches, and it holds the ``pg_pin`` groups and
+voltage maps to the kit's library of the same corner.
 
 Placing the copies
 ------------------
@@ -102,11 +118,7 @@ access point on ``clk`` (DRT-0073), run record *Release 1.0*.
 The obstructions cover the whole block on M1 to M7, so chip wiring on those
 layers runs around the copies. On M8 they are the block's supply straps, and
 on M9 the supply pins, so chip wiring may cross a copy on M8 and M9 between
-the straps. The M1 to M7 cover also lies over the signal pins on M5, with no
-cut-out: your router reaches each pin from outside the block's edge, as
-OpenROAD's does in the views check. A trial abstract with a cut-out of the
-minimum spacing round each pin made that router find no access point, so
-none is made.
+the straps.
 
 Each copy is fed as follows. All its ports are synchronous to ``clk``.
 
@@ -133,6 +145,45 @@ Each copy is fed as follows. All its ports are synchronous to ``clk``.
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - The chip's scan control and chain ends
+
+Pin access
+----------
+
+Your router reaches each signal pin along the pin's own M5 track from
+outside the block's edge. On M5 the cover is cut out round each pin by
+0.1 um. The kit's M5 spacing table asks 0.072 um next to metal wider than
+0.025 um, and OpenROAD's detailed router keeps that distance from an
+obstruction. With cut-outs of 0.024 and 0.048 um (run record *Release
+1.0*) and of 0.07 um it found no access point (DRT-0073), while 0.072 um
+routed (views rerun). The 0.1 um cut-out leaves a margin over that. In the
+views rerun the wrapper's 346 port nets routed to the abstract with its
+cut-outs with 0 violations.
+
+A cut-out must not uncover a wire that your router cannot see. Inside each
+cut-out, every M5 shape of the block stays covered, grown by the M5 spacing
+of 0.024 um, unless it is the pin's own wire in line with the pin. These
+covers are drawn from the layout's own shapes each time the views are
+written. On the release layout they keep 19 shapes covered round 7 of the
+346 pins (views rerun).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes in a plain 0.1 um cut-out
+     - Pins
+   * - Another net's wire inside the cut-out
+     - 1
+   * - Another net's wire within 0.024 um of the cut-out, but outside it
+     - 2
+   * - The pin's own net on a neighbouring track
+     - 4
+
+M4 and M6 keep their whole cover over the pins. Both run across the pins'
+direction and take wires along their own tracks only, so a cut-out on them
+round a pin at the edge would be an island inside the cover that no wire
+can enter, and no via onto the pin from above or below could be reached.
+On M4 the block's own wires also pass within 0.1 um of 117 of the pins
+(views rerun).
 
 Supply
 ------
@@ -215,8 +266,10 @@ are listed in the interface document, section Timing budgets.
 Timing the copies at chip level
 -------------------------------
 
-Time each copy with its timing model and a propagated clock. With an ideal
-clock, OpenSTA takes the model's clock-tree path as already balanced and moves
+Time each copy with its timing model and a propagated clock. The models
+declare ``VDD`` and ``VSS`` as supply pins, so OpenSTA leaves them out of
+timing whether or not your netlist connects them (views rerun). With an
+ideal clock, OpenSTA takes the model's clock-tree path as already balanced and moves
 every arc by it. The port arcs, counted from the ``clk`` pin with 4 fF on
 each output, span these ranges.
 

@@ -18,3 +18,4 @@ clean_rebuild_1,22234ba (flow of 9829e2d),GDS and whole sign-off (clean clone),8
 clean_rebuild_2,22234ba (flow of d26294f),GDS and whole sign-off (clean clone),89563 (placed),10681.7,58.1,0.20,+68.9 (SS; sign-off),0,+8.1 (FF; sign-off),0 (global route),0 (router and deck),clean_rebuild_2.rst
 release_1_0,22234ba (flow of 68c24aa),GDS; whole sign-off; views; --release (clean clone),89563 (placed),10681.7,58.1,0.20,+68.9 (SS; sign-off),0,+8.1 (FF; sign-off),0 (global route),0 (router and deck),release_1_0.rst
 trial_hold16_inputs30,22234ba (flow of 68c24aa; hold margin 16 ps plus 14 on inputs; 4 threads),GDS; sign-off slack clocks electrical size only,83979 (placed),,,0.22,+68.1 (SS; sign-off),0,+7.6 (FF; sign-off),0 (global route),0 (router); deck not run,hold_margin_trial.rst
+views_pin_access,22234ba (release 1.0 layout; views flow with pin cut-outs and supply pins),views written and checked (no layout stage),,,,,,,,,0 (wrapper route),views_pin_access.rst
