@@ -48,10 +48,12 @@ export POST_GLOBAL_PLACE_TCL   = flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL   = flow/repair_place.tcl
 export SCAN_CHAINS             = 8
 export SCAN_CHAIN_FILE         = $(RESULTS_DIR)/scan_chains.txt
-# Repair hold to 25 ps. With 10 ps, the routed layout missed hold by 4.8 ps
-# at SS on a scan input's port path, whose budget follows the mean clock
-# arrival that routing moves, and by 0.7 ps at FF on a memory's write data.
-export HOLD_SLACK_MARGIN       = 25
+# Repair hold to 10 ps, and input ports and memories to more in POST_CTS_TCL.
+# Straight after the tree 4,749 scan inputs have 10 to 20 ps of hold at FF,
+# so the 25 ps of release 1.0 took 8,579 cells on scan links alone. The
+# global-route estimate of a register's hold lay within 7.5 ps of the
+# extracted layout's for 99% of endpoints.
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # Clock tree, routing and final report

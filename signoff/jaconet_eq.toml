@@ -95,3 +95,17 @@ model = ["sim/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/macros/fakeram7_64x28.sv"]
+
+# Release 1.1 area and power targets, derived in the specification
+[[goal]]
+figure = "placed_cells"
+max = 82000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.060
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 36.8
