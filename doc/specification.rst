@@ -680,13 +680,70 @@ estimated on M5. The macros' clock pins are taken off before the tree and
 hung on leaves of the ungated register tree afterwards, each with its own
 BUFx12f buffer, so that the register files' 50 fF clock pins keep the 60 ps
 slew limit. The SDC is read again once the tree is built, so that the port
-budgets count from the real mean arrival, and setup at SS and hold at SS and
-FF are then repaired, to a hold margin of 25 ps at both corners. In the
-final layout (release run of release 1.0) the tree has 50 leaf buffers
-in the ungated register tree, a latency of 252.5 ps at SS, 57.9 ps of skew
-and a worst clock slew of 27.5 ps. Hold repair added 11,140 cells after the
-tree and 122 at global route. With a 10 ps margin it added 2,284, and the
-routed layout then missed hold by 4.8 ps at SS on a scan input's port path.
+budgets count from the real mean arrival. In the layout of release 1.1
+(the sign-off run that recorded its figures) the tree has 50 leaf buffers
+in the ungated register tree, a latency of 252.6 ps at SS, 63.7 ps of skew,
+28.9 ps of port skew and a worst clock slew of 29.7 ps.
+
+Hold repair
+-----------
+
+Each memory input needs 50 ps of hold, while a register's scan input needs
+a few picoseconds and sees 10 to 20 ps of slack at FF straight after the
+tree. Hold is therefore repaired by class, each where it arises:
+
+* Memories. A memory's clock is moved from its leaf up the ungated tree, one
+  driver at a time, until its inputs clear 20 ps of hold at both corners or
+  its input paths would keep less than 150 ps of setup slack at SS. A
+  BUFx12f at the tapped net's driver carries the clock to the memory's own
+  buffer, so that the long wire loads no trunk net. The memories' input and
+  read paths had 290 ps of setup slack or more, and their clocks now arrive
+  about 20 to 100 ps earlier at FF. Their clock pins then carry 18 ps of
+  hold uncertainty instead of 8 during repair, because global-route
+  estimates read their hold up to 13.6 ps higher than the extracted layout.
+* Input ports. Their hold is repaired to 15 ps more than the rest, because
+  a port's budget follows the mean clock arrival, which routing moved by up
+  to 17 ps against the flow's estimate.
+* Registers. Setup at SS and hold at SS and FF are repaired after the tree
+  and at global route to a margin of 10 ps. Straight after the tree, 4,749
+  scan inputs have 10 to 20 ps of hold at FF, so a larger margin buys
+  thousands of buffers. Against the extracted release 1.0 layout, the
+  global-route estimates read the registers' hold within 7.5 ps for 99% of
+  endpoints and 18 ps too high on one long scan link, so sign-off, not the
+  flow, judges the last picoseconds.
+
+Release 1.1 holds the area and power that hold repair may take to these
+targets, each measured by sign-off in the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0
+   * - Hold cells added after the tree
+     - at most 3,000
+     - 11,140
+   * - Placed cells
+     - at most 82,000
+     - 89,563
+   * - Setup slack, ``func``, SS
+     - at least 60 ps
+     - +68.9 ps
+   * - Standard-cell power, workload at TT
+     - below 36.8 mW
+     - 36.8 mW
+
+With a 10 ps margin and no other change the first clean rebuild took 2,284
+hold cells after the tree, and 3,000 leaves a third more for the memory and
+port margins. The block without hold cells places about 78,300 cells (the
+release 1.0 layout less its 11,262 hold cells), so 3,000 more and the last
+repair fit in 82,000. Layouts of the frozen netlist have given +68.1 to
++71.3 ps of setup slack at SS, and 60 ps keeps that spread less 8 ps for
+the hold cells on near-critical paths, so no setup margin is traded for
+hold. The standard cells' power is the workload's power less the memories'
+(103.6 less 66.8 mW in release 1.0), and the hold cells are part of it,
+since each one on a scan link toggles in the functional mode too.
 
 RTL freeze
 ----------

@@ -19,3 +19,6 @@ clean_rebuild_2,22234ba (flow of d26294f),GDS and whole sign-off (clean clone),8
 release_1_0,22234ba (flow of 68c24aa),GDS; whole sign-off; views; --release (clean clone),89563 (placed),10681.7,58.1,0.20,+68.9 (SS; sign-off),0,+8.1 (FF; sign-off),0 (global route),0 (router and deck),release_1_0.rst
 trial_hold16_inputs30,22234ba (flow of 68c24aa; hold margin 16 ps plus 14 on inputs; 4 threads),GDS; sign-off slack clocks electrical size only,83979 (placed),,,0.22,+68.1 (SS; sign-off),0,+7.6 (FF; sign-off),0 (global route),0 (router); deck not run,hold_margin_trial.rst
 views_pin_access,22234ba (release 1.0 layout; views flow with pin cut-outs and supply pins),views written and checked (no layout stage),,,,,,,,,0 (wrapper route),views_pin_access.rst
+hold_trunk_taps,22234ba (release 1.0 placement; memories tapped straight onto trunk nets; 10 ps margin; 15 ps more on inputs),GDS; sign-off slack clocks size power only,,,,,+71.4 (SS; sign-off),0,+2.5 (FF; sign-off); port skew 49.7 ps over 46.85,0 (global route),0 (router); deck not run,hold_recovery.rst
+hold_route_eco,22234ba (hold_trunk_taps layout; hold repair after detailed route on extracted parasitics),detailed route of the repair (crashed),,,,,,,,,599023 at 30% of the first pass; SIGSEGV,hold_recovery.rst
+hold_by_class,22234ba (flow of d803071; release 1.0 placement),GDS and whole sign-off with --record,79717 (placed),9965.6,54.8,,+71.1 (SS; sign-off),0,+5.0 (FF; sign-off),0 (global route),0 (router and deck),hold_recovery.rst
