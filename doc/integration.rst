@@ -11,13 +11,13 @@ clock and time the copies, and how to drive them. The ports, packets and
 registers themselves are specified in the interface document.
 
 Every figure names the run that gave it. Layout figures come from the
-release run of release 1.0, commit 68c24aa (run record *Release 1.0*), in
+release run of release 1.1, commit 64ad056 (run record *Release 1.1*), in
 a fresh clone with an empty ``build/``: the *sign-off run* is ``make
 signoff`` there, and the *views check* is the ``make views`` that followed
-it on the same layout. The abstract's cut-outs and the models' supply pins
-came later, and their figures come from the views written and checked again
-from the release layout with the current scripts (*views rerun*, run record
-*Views: pin access and supply pins*).
+it on the same layout. A few figures of the abstract's cut-outs come from
+the views of the release 1.0 layout written and checked again with the
+release 1.1 scripts (*views rerun*, run record *Views: pin access and
+supply pins*).
 
 Hand-off views
 --------------
@@ -163,8 +163,10 @@ A cut-out must not uncover a wire that your router cannot see. Inside each
 cut-out, every M5 shape of the block stays covered, grown by the M5 spacing
 of 0.024 um, unless it is the pin's own wire in line with the pin. These
 covers are drawn from the layout's own shapes each time the views are
-written. On the release layout they keep 19 shapes covered round 7 of the
-346 pins (views rerun).
+written. On the release 1.0 layout they kept 19 shapes covered round 7 of
+the 346 pins (views rerun), and on the release 1.1 layout shapes other than
+the pin's own wire lie within 0.3 um of 8 pins, none of them uncovered
+(views check).
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +209,7 @@ with every strap held at the supply along its whole length.
      - 1.41 / 1.15 % (limit 3%)
      - sign-off run
    * - Workload power of one copy at TT
-     - 103.6 mW, of which memories 66.8 mW
+     - 102.1 mW, of which memories 66.8 mW
      - sign-off run
 
 The 3% limit covers the block alone, from its straps to its cells. The drop
@@ -234,26 +236,26 @@ own leaf of your tree, with the insertion delay below taken into account.
      - Latest (ps)
      - Run
    * - SS
-     - 231.0
-     - 185.8
-     - 315.3
+     - 231.4
+     - 144.0
+     - 278.9
      - views check
    * - TT
-     - 174.7
-     - 140.2
-     - 241.9
+     - 175.0
+     - 109.3
+     - 215.1
      - views check
    * - FF
-     - 143.2
-     - 114.5
-     - 201.0
+     - 143.5
+     - 89.7
+     - 179.6
      - views check
 
 All times count from the ``clk`` pin. The mean takes the block's 5% derates,
 as its constraints do, and the earliest and latest arrivals are taken without
 them, as the timing models state them (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``). The ``clk`` pin loads your leaf with
-10.64 fF (views check).
+10.36 fF (views check).
 
 The block's port budgets count from the mean arrival at its registers, not
 from the ``clk`` pin. An input delay of 420 ps therefore means that the data
@@ -281,25 +283,25 @@ each output, span these ranges.
      - FF (ps)
      - Run
    * - Setup at the inputs
-     - -120.3 to 48.1
-     - -72.9 to 15.3
+     - -122.0 to 43.7
+     - -71.0 to 12.6
      - views check
    * - Hold at the inputs
-     - 52.4 to 168.7
-     - 44.1 to 96.3
+     - 89.1 to 170.1
+     - 66.6 to 96.7
      - views check
    * - Clock to output, as the model states it
-     - 320.5 to 488.5
-     - 188.7 to 273.6
+     - 321.6 to 494.7
+     - 189.8 to 278.9
      - views check
    * - Earliest output change, in the block's own timing
-     - 301.7 to 472.0
-     - 179.6 to 263.7
+     - 303.0 to 475.6
+     - 180.7 to 269.1
      - views check
 
 A timing model holds one clock-to-output value for each output and edge,
 the latest. The block's outputs can change up to
-11.6 ps earlier at FF (views check), so add that
+12.9 ps earlier at FF (views check), so add that
 much hold margin to paths that start at the block's outputs. The models
 leave out the paths inside the block, so time the chip flat once, with
 ``jaconet_eq.v`` and ``jaconet_eq.spef`` for each copy, before you release
@@ -399,24 +401,24 @@ derates, are these.
      - FF (ps)
      - Run
    * - Setup at ``scan_in``
-     - -120.3 to -75.4
-     - -72.9 to -58.5
+     - -122.0 to -65.8
+     - -71.0 to -50.7
      - views check
    * - Hold at ``scan_in``
-     - 112.9 to 168.7
-     - 78.1 to 96.3
+     - 102.6 to 170.1
+     - 71.6 to 96.7
      - views check
    * - ``clk`` to ``scan_out``, latest
-     - 414.4 to 467.4
-     - 246.9 to 274.0
+     - 411.3 to 475.5
+     - 248.6 to 279.3
      - views check
    * - ``clk`` to ``scan_out``, earliest
-     - 392.3 to 446.2
-     - 235.9 to 263.7
+     - 389.5 to 451.2
+     - 237.7 to 269.1
      - views check
    * - Worst slack inside the block in the shift mode, setup / hold
-     - +7,731.8 / +26.8
-     - +7,839.4 / +8.1
+     - +7,723.6 / +15.7
+     - +7,833.2 / +5.0
      - sign-off run
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held

@@ -689,15 +689,15 @@ Hold repair
 -----------
 
 Each memory input needs 50 ps of hold, while a register's scan input needs
-a few picoseconds and sees 10 to 20 ps of slack at FF straight after the
-tree. Hold is therefore repaired by class, each where it arises:
+a few picoseconds and, in release 1.0's tree, saw 10 to 20 ps of slack at
+FF straight after the tree. Hold is therefore repaired by class, each where it arises:
 
 * Memories. A memory's clock is moved from its leaf up the ungated tree, one
   driver at a time, until its inputs clear 20 ps of hold at both corners or
   its input paths would keep less than 150 ps of setup slack at SS. A
   BUFx12f at the tapped net's driver carries the clock to the memory's own
   buffer, so that the long wire loads no trunk net. The memories' input and
-  read paths had 290 ps of setup slack or more, and their clocks now arrive
+  read paths had 280 ps of setup slack or more, and their clocks now arrive
   about 20 to 100 ps earlier at FF. Their clock pins then carry 18 ps of
   hold uncertainty instead of 8 during repair, because global-route
   estimates read their hold up to 13.6 ps higher than the extracted layout.
@@ -705,15 +705,16 @@ tree. Hold is therefore repaired by class, each where it arises:
   a port's budget follows the mean clock arrival, which routing moved by up
   to 17 ps against the flow's estimate.
 * Registers. Setup at SS and hold at SS and FF are repaired after the tree
-  and at global route to a margin of 10 ps. Straight after the tree, 4,749
-  scan inputs have 10 to 20 ps of hold at FF, so a larger margin buys
+  and at global route to a margin of 10 ps. Straight after release 1.0's
+  tree, 4,749 scan inputs had 10 to 20 ps of hold at FF, so a larger margin buys
   thousands of buffers. Against the extracted release 1.0 layout, the
   global-route estimates read the registers' hold within 7.5 ps for 99% of
   endpoints and 18 ps too high on one long scan link, so sign-off, not the
   flow, judges the last picoseconds.
 
 Release 1.1 holds the area and power that hold repair may take to these
-targets, each measured by sign-off in the release run:
+targets, each measured in the release run (the hold cells by the flow's
+log, the rest by sign-off):
 
 .. list-table::
    :header-rows: 1

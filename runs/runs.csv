@@ -22,3 +22,4 @@ views_pin_access,22234ba (release 1.0 layout; views flow with pin cut-outs and s
 hold_trunk_taps,22234ba (release 1.0 placement; memories tapped straight onto trunk nets; 10 ps margin; 15 ps more on inputs),GDS; sign-off slack clocks size power only,,,,,+71.4 (SS; sign-off),0,+2.5 (FF; sign-off); port skew 49.7 ps over 46.85,0 (global route),0 (router); deck not run,hold_recovery.rst
 hold_route_eco,22234ba (hold_trunk_taps layout; hold repair after detailed route on extracted parasitics),detailed route of the repair (crashed),,,,,,,,,599023 at 30% of the first pass; SIGSEGV,hold_recovery.rst
 hold_by_class,22234ba (flow of d803071; release 1.0 placement),GDS and whole sign-off with --record,79717 (placed),9965.6,54.8,,+71.1 (SS; sign-off),0,+5.0 (FF; sign-off),0 (global route),0 (router and deck),hold_recovery.rst
+release_1_1,22234ba (flow of 64ad056),GDS; whole sign-off; views; --release (clean clone),79717 (placed),9965.6,54.8,0.23,+71.1 (SS; sign-off),0,+5.0 (FF; sign-off),0 (global route),0 (router and deck),release_1_1.rst

@@ -22,17 +22,21 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 
 ## Status
 
-**SIGNOFF PASS, release 1.0.** Release 1.0 is commit 68c24aa. In a fresh
+**SIGNOFF PASS, release 1.1.** Release 1.1 is commit 64ad056. In a fresh
 clone of it, with an empty `build/` and an empty HOME, `make signoff`
-(5,000 s), `make views` (349 s) and `signoff run signoff/jaconet_eq.toml
---release` (570 s) all exited 0: SIGNOFF PASS in both sign-off runs (29
+(3,545 s), `make views` (322 s) and `signoff run signoff/jaconet_eq.toml
+--release` (515 s) all exited 0: SIGNOFF PASS in both sign-off runs (29
 checks passed; not applicable: frozen, antenna, rebuilt, levels, faults),
-VIEWS PASS, and the project's own checks of the final layout passed. That is
-the release run (`runs/release_1_0.rst`, excerpts
-`runs/signoff_release_excerpt.txt` and `runs/views_check_release.txt`); every
-figure below comes from it. Later commits change documents and run records,
-and add `scripts/drc_windows.py`, which measures DRC draws and takes no part
-in the build.
+VIEWS PASS, and the project's own checks of the final layout passed.
+That is the release run
+(`runs/release_1_1.rst`, excerpts `runs/signoff_release_1_1_excerpt.txt`
+and `runs/views_check_release_1_1.txt`); every release 1.1 figure below
+comes from it. Later commits change documents and run records only.
+
+Release 1.1 repairs hold by the class of endpoint (`runs/hold_recovery.rst`):
+1,323 hold cells after the tree where release 1.0 took 11,140. Its
+abstract cuts the M5 cover out round every signal pin, and its timing
+models give `VDD` and `VSS` as supply pins (`runs/views_pin_access.rst`).
 
 The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
 unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
@@ -40,48 +44,58 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock period | 937 ps | setup slack +68.9 ps at SS, +196.8 at TT, +248.7 at FF | sign-off |
-| Hold | met at every corner, both modes | +26.8 ps at SS, +16.8 at TT, +8.1 at FF | sign-off |
-| Scan shift timing (mode shift, 10 ns) | met | setup +7.73 ns at SS, hold as in func | sign-off |
-| Clock tree | clock slew at most 60 ps, port skew at most 46.9 ps | 27.5 ps, 26.9 ps; latency 252.5 ps, skew 57.9 ps at SS | sign-off |
-| Slew and capacitance at SS | at most 320 ps, Liberty's capacitance | worst 229.8 ps, 13.1 fF of 23.0; no pin over | sign-off |
-| Static IR drop | at most 3% per rail | 1.41% VDD (9.9 mV), 1.15% VSS (8.0 mV) | sign-off |
-| Power, workload at TT | (reported) | 103.6 mW, of which macros 66.8 (estimate: typical-only memory models) | sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows (31 further draws clean too, 82.2% of the area in all); metal traced clean to every pin | sign-off |
-| Netlist against RTL and synthesis | equal | both shown equal; 4 of 21,358 RTL compare points rest on random runs | sign-off |
-| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | sign-off (bench) |
-| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | sign-off (bench) |
-| Latency at N = 128 and 512 | at most 424 and 1,696 cycles | 387 and 1,357 cycles | `scripts/latency_lengths.sh` in `make signoff` |
-| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | sign-off |
-| Scan | eight chains, shifted | 8 chains of 840/841 flops; shift passes through every chain (0 errors); a `scan_en` change 8.8 ns before an edge fails as it must | `scripts/scan_shift.sh` in `make signoff` |
-| Reset | no control output unknown after reset | outputs known 3 cycles into an 8-cycle reset | `scripts/reset_xcheck.sh` in `make signoff` |
-| SLVT share | at most 32% of cells | 0.20% (182 of 89,572) | `scripts/check_slvt.py` in `make signoff` |
-| Utilization | 54% start | 53.7% start, 58.1% final (cells, taps and macros over the core) | `scripts/check_floorplan.py` in `make signoff` |
-| Pins and macros | pin sides and order, macro orientation | north stream pins in the fabric's order, south clock, reset and scan pins, `clk` at 106.908 um; macros face their logic | `scripts/check_floorplan.py` in `make signoff` |
-| Die | 213.84 x 106.92 um | 213.84 x 106.92 um, 22,863.8 um2 | sign-off (goals) |
-| Cells | about 50,000 (ceiling 100,000) | 77,462 synthesized, 89,563 placed | sign-off |
-| Hand-off views | read back | timing models within 10 ps of the block at SS and FF; 346 of 346 port nets routed to the abstract, 0 violations; both modes' SDC, SPEF and GDS read | `make views` |
+| Target | Specification | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Clock period | 937 ps | setup slack +71.1 ps at SS, +199.0 at TT, +250.8 at FF | +68.9, +196.8, +248.7 ps | sign-off |
+| Setup slack at SS (release 1.1 target) | at least +60 ps | +71.1 ps | +68.9 ps | sign-off (goals) |
+| Hold | met at every corner, both modes | +15.7 ps at SS, +12.7 at TT, +5.0 at FF | +26.8, +16.8, +8.1 ps | sign-off |
+| Hold cells after the tree (release 1.1 target) | at most 3,000 | 1,323 (`RSZ-0032`), 84 more at global route | 11,140, 122 | flow log |
+| Placed cells (release 1.1 target) | at most 82,000 | 79,717, utilization 54.8% | 89,563, 58.1% | sign-off (goals) |
+| Scan shift timing (mode shift, 10 ns) | met | setup +7.72 ns at SS, hold as in func | +7.73 ns | sign-off |
+| Clock tree | clock slew at most 60 ps, port skew at most 46.9 ps | 29.7 ps, 28.9 ps; latency 252.6 ps, skew 63.7 ps at SS | 27.5, 26.9; 252.5, 57.9 ps | sign-off |
+| Slew and capacitance at SS | at most 320 ps, Liberty's capacitance | worst 237.2 ps, 12.9 fF of 23.0; no pin over | 229.8 ps, 13.1 fF | sign-off |
+| Static IR drop | at most 3% per rail | 1.41% VDD (9.9 mV), 1.15% VSS (8.0 mV) | 1.41%, 1.15% | sign-off |
+| Power, workload at TT | (reported) | 102.1 mW, of which macros 66.8 (estimate: typical-only memory models) | 103.6 mW | sign-off |
+| Standard cells' power, workload at TT (release 1.1 target) | below 36.8 mW | 35.3 mW | 36.8 mW | sign-off (goals) |
+| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows; metal traced clean to every pin | the same | sign-off |
+| Netlist against RTL and synthesis | equal | both shown equal | the same | sign-off |
+| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | 709 | sign-off (bench) |
+| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | 693 | sign-off (bench) |
+| Latency at N = 128 and 512 | at most 424 and 1,696 cycles | 387 and 1,357 cycles | the same | `scripts/latency_lengths.sh` in `make signoff` |
+| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | the same | sign-off |
+| Scan | eight chains, shifted | 8 chains of 840/841 flops; shift passes through every chain; a `scan_en` change 8.8 ns before an edge fails as it must | the same | `scripts/scan_shift.sh` in `make signoff` |
+| Reset | no control output unknown after reset | outputs known 3 cycles into an 8-cycle reset | the same | `scripts/reset_xcheck.sh` in `make signoff` |
+| SLVT share | at most 32% of cells | 0.23% (182 of 79,726) | 0.20% | `scripts/check_slvt.py` in `make signoff` |
+| Utilization | 54% start | 53.7% start, 54.8% final (cells, taps and macros over the core) | 53.7%, 58.1% | `scripts/check_floorplan.py` in `make signoff` |
+| Pins and macros | pin sides and order, macro orientation | north stream pins in the fabric's order, south clock, reset and scan pins, `clk` at 106.908 um; macros face their logic | the same | `scripts/check_floorplan.py` in `make signoff` |
+| Die | 213.84 x 106.92 um | 213.84 x 106.92 um, 22,863.8 um2 | the same | sign-off (goals) |
+| Cells | about 50,000 (ceiling 100,000) | 77,462 synthesized, 79,717 placed | 77,462, 89,563 | sign-off |
+| Wire length, detailed route | (reported) | 265,789 um; 26.7 min, 23.4 GB at 8 threads | 276,641 um; 38.5 min, 25.6 GB | sign-off, flow log |
+| Hand-off views | read back | 346 of 346 port nets routed to the abstract, 0 violations; cut-outs of 346 pins held to the layout; supply pins in both models; arcs within 10 ps at SS and FF | no cut-outs, plain supply pins | `make views` |
 
-## Release 1.0
+## Release 1.1
 
-Commit 68c24aa, signed off by the release run above. `make signoff` then
+Commit 64ad056, signed off by the release run above. `make signoff` then
 `make views` rebuild everything from the committed files; the views are
 written into `build/views` and are not committed:
 
 | View | Contents |
 |---|---|
 | `jaconet_eq.gds` | Layout; the six memory types have no layout in the kit, so their nine instances are references that the chip's GDS merge supplies |
-| `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 and on the M8 straps |
+| `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 with the M5 cover cut out 0.1 um round each signal pin (the layout's shapes inside a cut-out stay covered), and on the M8 straps |
 | `jaconet_eq.v` | Final netlist |
 | `jaconet_eq_func.sdc`, `jaconet_eq_shift.sdc` | Constraints of modes `func` and `shift` |
 | `jaconet_eq.spef` | Parasitics; the kit has one set of extraction rules, so it serves the slow and fast corners |
-| `jaconet_eq_slow.lib`, `jaconet_eq_fast.lib` | Timing models at SS and FF, mode `func`, each written with one corner loaded |
+| `jaconet_eq_slow.lib`, `jaconet_eq_fast.lib` | Timing models at SS and FF, mode `func`, each written with one corner loaded, with `VDD` and `VSS` as `pg_pin` supply pins |
 
 `doc/integration.rst` is the chip team's guide: placement, supply, clock,
 timing, reset, packets, scan, latency and the estimates. The open items
 below hold for the release.
+
+Release 1.0 (commit 68c24aa, `runs/release_1_0.rst`) stays buildable: check
+out that commit in a fresh clone and run `make signoff` and `make views`.
+It differs from release 1.1 in its flow settings (a 25 ps global hold
+margin, memories clocked below their leaves) and its views.
 
 ## Layout of the repository
 
@@ -127,8 +141,9 @@ the final layout and `signoff run signoff/jaconet_eq.toml` whole: floorplan,
 pins, macros and utilization (`scripts/check_floorplan.py`), the SLVT share,
 the scan shift through every chain (with a `scan_en` change that breaks the
 protocol, which must fail), the four-state reset check and the latency at
-lengths 128 and 512. It fails if any step fails. In the release run the
-whole target took 5,000 s, of which detailed route 38.5 minutes and 25.6 GB.
+lengths 128 and 512. It fails if any step fails. In the release run of
+release 1.1 the whole target took 3,545 s, of which detailed route 27.4
+minutes and 23.9 GB.
 `make views` then writes the hand-off views of that layout into
 `build/views` and reads them back (`scripts/check_views.py`).
 
@@ -149,11 +164,11 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Hold cells | The 25 ps flow hold margin that closed hold took hold repair after the tree to 11,140 cells (12% of the 89,563 placed) for two endpoints that missed by 4.8 and 0.7 ps at a 10 ps margin (2,284 cells, `runs/clean_rebuild_1.rst`). A trial with a 16 ps margin and 14 ps more on the inputs added 5,471 and met setup and hold at every corner (hold +7.6 ps at FF) in the timing checks of sign-off, the rest of which was not run on it, at 4 threads (`runs/hold_margin_trial.rst`); it is not in the release |
+| Hold at FF | Met with +5.0 ps at FF (release 1.0: +8.1). The flow repairs hold on estimates, which read the registers' hold within 7.5 ps of the extracted layout for 99% of endpoints but 18 ps too high on one long scan link of release 1.0 (`runs/hold_recovery.rst`); a hold repair after detailed route on extracted parasitics was tried and dropped, because OpenROAD's detailed router then routed every net again and crashed |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
 | DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. The release run's draw and 31 more (`--only drc --seed N`) on the release layout were all clean and cover 82.2% of the die's area (`runs/drc_draws.txt`, `runs/release_1_0.rst`); the rest has not been checked. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
-| Hand-off views | The LEF's M1 to M7 cover lies over the M5 pins with no cut-out (OpenROAD's router reaches them on the track grid; other routers have not been tried); the Liberty models list `VDD` and `VSS` as plain pins; each output has one clock-to-output value, the late one (up to 23.5 ps after the earliest change at SS, 11.6 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
+| Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check reads the layout's DEF for the cut-outs, looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes and stops if they change; the M5 cover leaves the first and last 2.16 um of the die's width uncovered, as before, and nothing checks it; each output has one clock-to-output value, the late one (up to 25.7 ps after the earliest change at SS, 12.9 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
 | CI time | `.ci/run` passed in 604 s in a fresh clone of 2777a38 on this machine (15 cores); its time on CI's own machine is not measured |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run it passed (2 of 2 items) |
 | Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
