@@ -96,7 +96,8 @@ output change, which the integration guide gives as a hold margin.
 Not run
 -------
 
-Six further DRC draws (``--only drc --seed 2`` to ``6``, and ``1`` before
-its folder was overwritten) ran on trial 3's layout, which is the release
-layout, and were clean (392 to 439 s each). The flow's deck on the whole
-GDS was not run. CI was not run on this commit.
+Eleven further DRC draws (``--only drc --seed 1`` to ``11``, 392 to 538 s
+each) ran on trial 3's layout, which is the release layout, and were clean.
+With the default draw they cover 77.3% of the die's area
+(``runs/drc_draws_1_1.txt``). The flow's deck on the whole GDS was not run.
+``.ci/run`` passed in a fresh clone of 855fbbd with an empty HOME in 620 s.

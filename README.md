@@ -166,9 +166,9 @@ Nothing below is waived.
 |---|---|
 | Hold at FF | Met with +5.0 ps at FF (release 1.0: +8.1). The flow repairs hold on estimates, which read the registers' hold within 7.5 ps of the extracted layout for 99% of endpoints but 18 ps too high on one long scan link of release 1.0 (`runs/hold_recovery.rst`); a hold repair after detailed route on extracted parasitics was tried and dropped, because OpenROAD's detailed router then routed every net again and crashed |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
-| DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. The release run's draw and 31 more (`--only drc --seed N`) on the release layout were all clean and cover 82.2% of the die's area (`runs/drc_draws.txt`, `runs/release_1_0.rst`); the rest has not been checked. A run of the flow's deck on the whole GDS was stopped unfinished (47 minutes, 14.9 GB) |
+| DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. On the release 1.1 layout its default draw and 11 more (`--only drc --seed 1` to `11`, run on the same layout before the release run) were all clean and cover 77.3% of the die's area (`runs/drc_draws_1_1.txt`); on release 1.0, 32 draws covered 82.2% (`runs/drc_draws.txt`). The rest has not been checked, and the flow's deck has not run on the whole GDS |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check reads the layout's DEF for the cut-outs, looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes and stops if they change; the M5 cover leaves the first and last 2.16 um of the die's width uncovered, as before, and nothing checks it; each output has one clock-to-output value, the late one (up to 25.7 ps after the earliest change at SS, 12.9 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
-| CI time | `.ci/run` passed in 604 s in a fresh clone of 2777a38 on this machine (15 cores); its time on CI's own machine is not measured |
+| CI time | `.ci/run` passed in 620 s in a fresh clone of 855fbbd on this machine (15 cores); its time on CI's own machine is not measured |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run it passed (2 of 2 items) |
 | Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
