@@ -746,6 +746,94 @@ hold. The standard cells' power is the workload's power less the memories'
 (103.6 less 66.8 mW in release 1.0), and the hold cells are part of it,
 since each one on a scan link toggles in the functional mode too.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL and the same
+synthesized netlist, on the same outline. The base grade runs at 1,067 MHz
+for an LPDDR5X-8533 fabric. Grade ``g1200`` runs at 1,200 MHz (833 ps) for
+a fabric clocked for LPDDR5X-9600. Each port keeps its share of the period,
+because the fabric's side of each path shrinks with its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ``g1200``
+   * - Clock period, ``func``
+     - 937 ps
+     - 833 ps
+   * - Input stream budget
+     - 420 ps
+     - 373 ps
+   * - ``s_axis_tready`` and ``rst_n`` budgets
+     - 470 ps
+     - 418 ps
+   * - Output stream budget
+     - 375 ps
+     - 333 ps
+   * - Memory power for the drop (1R1W, single-port)
+     - 3.0, 1.5 mW
+     - 3.4, 1.7 mW
+   * - SLVT share
+     - at most 32%
+     - at most 32%
+
+The scan ports take the budgets of the reset and the output stream in
+``func``, and the scan shift clock stays at 10 ns. The bench applies the
+grade's period, and the latency bounds stay in cycles.
+
+Timed at 833 ps with the grade's constraints, the routed layout of release
+1.1 failed setup at SS on 5 endpoints, all in the DFE, by up to 32.9 ps.
+Within 60 ps of failing there were 130 endpoints, in four classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Below 0 ps
+     - Below 20 ps
+     - Below 60 ps
+     - Worst
+   * - DFE feedback (history to partial vectors and tap gates)
+     - 5
+     - 12
+     - 26
+     - -32.9 ps
+   * - Twiddle multipliers of the transforms
+     - 0
+     - 6
+     - 60
+     - +4.1 ps
+   * - Spectral multiplier
+     - 0
+     - 1
+     - 35
+     - +16.8 ps
+   * - Stream input and reset ports, control
+     - 0
+     - 0
+     - 9
+     - +37.8 ps
+
+No memory read or write path and no butterfly came within 60 ps. The grade
+therefore keeps the base netlist and flow and takes only its own
+constraints. Synthesis for 833 ps would map the whole netlist again for
+59 endpoints within 40 ps of failing, in four units, while timing repair after placement, after
+the tree and after routing can swap those paths' cells to SLVT and size
+them. The DFE's worst path is a chain of 20 LVT cells, eight of them XOR
+gates, after the history flop.
+
+Timing repair after routing
+---------------------------
+
+Both grades repair setup and then hold once more on the routed layout,
+timed on parasitics extracted at both corners. Only the nets that the
+repair touched are routed again. Hold at FF is repaired to at least
++10 ps in both modes, because flat chip timing has read hold inside an
+ASAP7 block 4 to 6 ps worse than the block alone.
+
 RTL freeze
 ----------
 

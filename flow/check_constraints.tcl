@@ -7,7 +7,7 @@ if { ![info exists ::env(CHECK_SDC)] } {
   set database $::env(RESULTS_DIR)/check_constraints.odb
   write_db $database
   set failed {}
-  foreach sdc {flow/constraints/flow.sdc flow/constraints/func.sdc flow/constraints/shift.sdc} {
+  foreach sdc [lmap mode {flow func shift} { file join $::env(CONSTRAINTS_DIR) $mode.sdc }] {
     puts "check_constraints: $sdc"
     set ::env(CHECK_SDC) $sdc
     set ::env(CHECK_DB) $database

@@ -6,7 +6,11 @@ export DESIGN_NAME      = jaconet_eq
 export DESIGN_NICKNAME  = jaconet_eq
 DESIGN_JSON            ?= design.json
 export VERILOG_FILES    = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
-export SDC_FILE         = flow/constraints/flow.sdc
+# Speed grade: the base grade at 1,067 MHz, or g1200 at 1,200 MHz, each
+# with its own constraints on the same outline
+export FLOW_GRADE      ?= base
+export CONSTRAINTS_DIR  = flow/constraints$(if $(filter-out base,$(FLOW_GRADE)),/$(FLOW_GRADE))
+export SDC_FILE         = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Cells and corners
 export CORNERS          = slow fast

@@ -78,9 +78,9 @@ report_worst_slack -min -digits 1
 # The memories need 50 ps of hold on every input and are clocked through a
 # buffer of their own below a leaf, so their inputs missed hold by up to
 # 70 ps and took five hold buffers each. Their input and read paths have
-# 290 ps of setup slack or more at SS, so the clock is taken from the
-# lowest net above the leaf that clears the hold target at both corners,
-# as long as the input paths keep the setup reserve. A buffer of its own
+# 280 ps of setup slack or more at SS at 1,067 MHz, so the clock is taken
+# from the lowest net above the leaf that clears the hold target at both
+# corners, as long as the input paths keep the setup reserve. A buffer of its own
 # at the tapped net's driver takes the long wire to the memory, because
 # that wire on a trunk net made the register tree's east half 40 ps late
 # and broke the port skew limit in a trial.

@@ -72,6 +72,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 }
 
+# Place a port buffer beside its pin, inside the core
+proc place_port_buffer { buffer bterm } {
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Find or make the net on an output pin
 proc output_net { iterm name } {
   set net [$iterm getNet]
@@ -92,11 +104,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set previous [$scan_in getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+
+  # Take scan_in through a port buffer beside the pin, as the flow buffers
+  # the other ports, because a chain's first scan input may otherwise sit
+  # straight on the port
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $previous
+  place_port_buffer $buffer $scan_in
 
   # Link each flop's scan input to the previous output
   set position 0
@@ -118,11 +139,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net
-  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  set pin_x [expr {max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax] - [$port_buffer_master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
-  set pin_y [expr {max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax] - [$port_buffer_master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  place_port_buffer $buffer $scan_out
   if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
     set driver [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net

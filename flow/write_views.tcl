@@ -31,7 +31,7 @@ read_spef $::env(VIEWS_SPEF)
 # The mode's constraints with the built tree and without the input driver
 set ::clock_tree_built 1
 set ::views_without_driver 1
-read_sdc flow/constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max -digits 1

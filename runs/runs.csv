@@ -23,3 +23,10 @@ hold_trunk_taps,22234ba (release 1.0 placement; memories tapped straight onto tr
 hold_route_eco,22234ba (hold_trunk_taps layout; hold repair after detailed route on extracted parasitics),detailed route of the repair (crashed),,,,,,,,,599023 at 30% of the first pass; SIGSEGV,hold_recovery.rst
 hold_by_class,22234ba (flow of d803071; release 1.0 placement),GDS and whole sign-off with --record,79717 (placed),9965.6,54.8,,+71.1 (SS; sign-off),0,+5.0 (FF; sign-off),0 (global route),0 (router and deck),hold_recovery.rst
 release_1_1,22234ba (flow of 64ad056),GDS; whole sign-off; views; --release (clean clone),79717 (placed),9965.6,54.8,0.23,+71.1 (SS; sign-off),0,+5.0 (FF; sign-off),0 (global route),0 (router and deck),release_1_1.rst
+grade_1200_paths,22234ba (release 1.1 layout timed at 833 ps with the g1200 constraints; sign-off's SS parasitics),timing only (no layout stage),79717 (placed),,,0.23,-32.9 (SS; own timing),-59.0,,,,grade_1200.rst
+grade_1200_first,22234ba (flow of this record; g1200 constraints; no repair after route),GDS; sign-off placement size grid macros parasitics electrical slack corners power clocks routing ir,79480 (placed),9947.5,54.7,0.24 (187 of 79480),+27.3 (SS; sign-off),0,+4.6 (FF; sign-off),0 (global route),0 (router); deck not run; electrical failed (scan_in[6] port unbuffered),grade_1200.rst
+drc_whole_die_1_1,22234ba (release 1.1 layout of 64ad056; GDS copied unchanged),whole-die DRC of the final GDS (flow deck on 66 windows; no flow stage ran),,,,,,,,,0 outside the stock rules; 219706 stock markers in 15 rules,drc_whole_die.rst
+route_repair_guides_all,22234ba (release 1.1 layout; flow/route_repair.tcl; hold margin 12 ps; stored guides on every net),detailed route of the repair (stopped),79717 (placed) + 439 hold buffers,,,,+71.1 (SS; flow extraction before repair),0,+5.0 (FF; flow extraction before repair); +12.0 estimated after,,598385 at 30% of the first pass,route_repair.rst
+route_repair_guides_changed,22234ba (release 1.1 layout; flow/route_repair.tcl; hold margin 12 ps; guides on the 878 changed nets only),detailed route of the repair (crashed after the first pass),79717 (placed) + 439 hold buffers,,,,+71.1 (SS; flow extraction before repair),0,+5.0 (FF; flow extraction before repair); +12.0 estimated after,,1558160 after the first pass; SIGSEGV,route_repair.rst
+route_repair_control,22234ba (release 1.1 layout; 5_2_route.odb read and routed again with no edit and no extraction; guides on one net),first pass of detailed route only,79717 (placed),,,,,,,,235 after the first pass,route_repair.rst
+route_repair_extraction_test,22234ba (release 1.1 5_2_route.odb; extract_parasitics in the session; wires compared before and after),extraction only (no layout stage),79717 (placed),,,,,,,,821 of 822 sampled wires rewritten by the extraction,route_repair.rst

@@ -1,7 +1,8 @@
 # Jaconet-EQ clock and port constraints
 
-# The mode file sets any case analysis, then period, scan_input_delay and
-# scan_output_delay (ps), before it sources this file.
+# The mode file sets any case analysis, sources its grade's budgets, and sets
+# period, scan_input_delay and scan_output_delay (ps) before it sources this
+# file.
 source /opt/signoff/sdc.tcl
 
 # Clock
@@ -32,18 +33,18 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 # Input stream
 set outside [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid}]
-set_input_delay {*}$outside -max 420 $stream_inputs
+set_input_delay {*}$outside -max $stream_input_delay $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
-set_output_delay {*}$outside -max 470 [get_ports s_axis_tready]
+set_output_delay {*}$outside -max $tready_output_delay [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # Output stream
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
-set_output_delay {*}$outside -max 375 $stream_outputs
+set_output_delay {*}$outside -max $stream_output_delay $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Reset
-set_input_delay {*}$outside -max 470 [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_input_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan

@@ -1,9 +1,4 @@
-# Scan shift mode
+# Scan shift mode, 1,067 MHz grade
 
-# Hold scan_en high, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
-set period 10000
-set scan_input_delay 2000
-set scan_output_delay 2000
-source flow/constraints/common.sdc
+source flow/constraints/budgets.sdc
+source flow/constraints/scan_shift.sdc

@@ -1,0 +1,4 @@
+# Functional mode, 1,200 MHz grade
+
+source flow/constraints/g1200/budgets.sdc
+source flow/constraints/functional.sdc

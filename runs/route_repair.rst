@@ -1,0 +1,172 @@
+Timing repair on the routed layout
+==================================
+
+Release 1.1 repairs hold only on global-route estimates, and its hold at FF
+is +5.0 ps at sign-off. Flat chip timing reads hold inside a block 4 to 6 ps
+worse than the block alone, so the target is now at least +10 ps at FF in
+both modes, with setup at SS kept at +60 ps or more. ``flow/route_repair.tcl``
+is a new stage (``flow-repair`` in ``Makefile.flow``) that runs on
+``5_2_route.odb``, times it on extracted parasitics, repairs setup and then
+hold, places the new cells, routes only the nets that changed, re-extracts,
+places the fillers and writes ``5_3_repair.odb``, ``5_route.odb`` and
+``5_route.sdc``.
+
+The trials ran on a copy of the release 1.1 layout (variant
+``base_repair``, grade base) at 6 threads. The stage times the layout
+exactly as sign-off does, and its hold repair works, but its detailed
+route fails on this layout, so the trial has no repaired layout, no final
+stage and no sign-off run.
+
+Timing against sign-off
+-----------------------
+
+The stage extracts with the platform's RCX rules and the via resistances
+that the platform's ``setRC.tcl`` gives the cut layers (17.2, 11.8, 8.2 and
+6.3 ohm, the same as sign-off's), reads that one SPEF at both corners, and
+sources the grade's flow SDC after ``set ::clock_tree_built 1``. On the
+release 1.1 layout its extraction equals sign-off's
+(the release run's own extraction) line for line:
+
+.. code-block:: text
+
+   flow:     [INFO RCX-0045] Extract 79871 nets, 606588 rsegs, 606588 caps, 710992 ccs
+   sign-off: [INFO RCX-0045] Extract 79871 nets, 606588 rsegs, 606588 caps, 710992 ccs
+
+Endpoint by endpoint, the flow's hold slack at FF equals sign-off's
+``func`` and ``shift`` figures within 0.01 ps on all 5,776 endpoints under
+20 ps. At SS it is within 0.2 ps on the 1,540 endpoints under 40 ps. The
+only larger differences, up to 2.1 ps, are on endpoints with 24 ps or more.
+
+.. code-block:: text
+
+   route_repair: before flow slow setup 71.1 hold 15.7 ps
+   route_repair: before flow fast setup 251.2 hold 5.0 ps
+   route_repair: before func slow setup 71.1 hold 15.7 ps
+   route_repair: before func fast setup 251.2 hold 5.0 ps
+
+The stage reports the flow's constraints and mode ``func``. Mode ``shift``
+is left to sign-off, because with ``scan_en`` held at 1 OpenSTA stops the
+clocks at the clock gates and leaves the gated registers untimed. A trial
+that timed it anyway read +9.3 ps at FF against sign-off's +5.0.
+
+Margin
+------
+
+Hold is repaired to 12 ps, 2 ps above the target. Since the stage reads
+sign-off's hold to 0.01 ps before the repair, the 2 ps are only for the new
+cells' wires, which the repair estimates from the global route until the
+layout is extracted again. This allowance has not been checked, because no
+trial got through the route.
+
+.. code-block:: text
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 440 endpoints with hold violations.
+       final |       0 |     439 |            0 |    +0.3% |  12.001 |   0.000 | u_stream_out/m_axis_tdata[172]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 439 hold buffers.
+   route_repair: 439 cells added, 0 resized, 0 removed
+   route_repair: 878 nets to route again
+
+Detailed placement moved only the new buffers (4.9 um at most, 199 um in
+all), since every other cell was locked.
+
+Route trials
+------------
+
+1. Route with the stored guides of every net, as the ECO recipe of the
+   sign-off notes does (``global_route -start_incremental`` before the
+   repair, ``odb::dbWire_destroy`` on the 878 nets, ``-end_incremental``,
+   ``detailed_route``). Track assignment took the whole layout (297,728
+   vertical wires), and the first pass reached 598,385 violations at 30%
+   with 26.5 GB, as in trial 2 of "Hold repair at its causes". It was
+   stopped there.
+2. Guides kept on the 878 nets alone, the others' set aside. Track
+   assignment then took 2,383 vertical wires, but the first pass still read
+   598,404 violations at 30% and 978,107 at 60%, at 27.8 GB. Stopped.
+3. As trial 2 with ``-droute_end_iter 0``, to see the markers. The first
+   pass ended with 1,558,160 violations after 14.2 min and openroad then
+   crashed (segmentation fault) before it wrote the DRC report. Peak
+   29.8 GB, 22.4 min in all.
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 2383 vertical wires in 8 frboxes and 1752 horizontal wires in 4 frboxes.
+       Completing 30% with 598404 violations.
+       Completing 60% with 978107 violations.
+       Completing 100% with 1558160 violations.
+   bash: line 1: 23844 Segmentation fault      /opt/orfs/tools/install/OpenROAD/bin/openroad ...
+
+4. A control on the untouched ``5_2_route.odb``, in a session that only
+   read it, set aside the guides of every net but one and ran
+   ``detailed_route -droute_end_iter 0``. The first pass ended with 235
+   violations (85 at 30%) and exited normally, at 22.1 GB and 16.7 min.
+
+.. code-block:: text
+
+   bare: guides cleared on 79870 nets, kept on _00_, no other change
+       Completing 30% with 85 violations.
+       Completing 100% with 235 violations.
+
+The marker count grows by thirds of the die, as it does in a full route,
+and in trials 2 and 3 the first third alone held about 600,000, so those
+markers lie on the wires that stay, all over the layout, and not on the 878
+nets. The router takes its own wires back with a few hundred markers (trial 4),
+so the storm comes from something that the repair session does before the
+route. A likely cause is ``extract_parasitics`` in the same session, which
+may reorder the wires that it extracts, but this has not been tried. The next
+trial should extract in a session of its own and hand the repair session
+only the SPEF. Pin access took 4.0 to 4.6 min of each trial.
+
+5. A test of that cause, without routing: a session read the release 1.1
+   ``5_2_route.odb``, noted the wire of every 97th signal net, ran
+   ``extract_parasitics`` and compared. The extraction rewrote 821 of the
+   822 wires sampled, and each came out about half as long in its
+   encoding, so the router saw every wire of the layout changed.
+
+.. code-block:: text
+
+   changed head_data\[103\]: ops 27 -> 15, len 47 -> 24
+   changed net840: ops 21 -> 9, len 39 -> 15
+   EXT_TEST changed wires: 821 of 822
+
+The stage now extracts in a session of its own (``flow/extract_spef.tcl``),
+once on ``5_2_route.odb`` and once on ``5_3_repair.odb``, and the repair
+session reads only the SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (sign-off)
+     - Flow, before repair
+     - Flow, after repair
+   * - Setup slack at SS, ``func``
+     - +71.1 ps
+     - +71.1 ps
+     - not routed
+   * - Setup slack at FF, ``func``
+     - +250.8 ps
+     - +251.2 ps
+     - not routed
+   * - Hold slack at SS, ``func`` and ``shift``
+     - +15.7 ps
+     - +15.7 ps (``func``)
+     - not routed
+   * - Hold slack at FF, ``func`` and ``shift``
+     - +5.0 ps
+     - +5.0 ps (``func``)
+     - +12.0 ps estimated by the repair
+   * - Cells added, nets to route again
+     -
+     -
+     - 439 buffers, 878 nets
+   * - Detailed route of the changed nets
+     -
+     -
+     - failed, 1,558,160 violations after the first pass, crash
+
+Not done or not checked: the final stage and ``signoff run`` on a repaired
+layout, any figure after the repair but the repair's own estimate, the 2 ps
+allowance of the margin, the retry on ``DRT-1231`` (never reached), and the
+1,200 MHz grade, on which the stage has not run. Until the route works, the
+flow's ``flow-final`` runs this stage and stops in its detailed route.
