@@ -19,6 +19,34 @@ the views of the release 1.0 layout written and checked again with the
 release 1.1 scripts (*views rerun*, run record *Views: pin access and
 supply pins*).
 
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL and netlist
+on the same outline. Each grade has its own layout and its own views, so
+use the views of the grade that your fabric clock calls for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Built and checked by
+     - Views in
+   * - Base
+     - 1,067 MHz (937 ps), LPDDR5X-8533 fabric
+     - ``make signoff``, ``make views``
+     - ``build/views``
+   * - ``g1200``
+     - 1,200 MHz (833 ps), LPDDR5X-9600 fabric
+     - ``make signoff-g1200``, ``make views-g1200``
+     - ``build/views_g1200``
+
+The port budgets of ``g1200`` are the base budgets scaled by 833/937
+(input stream 373 ps, ``s_axis_tready`` and ``rst_n`` 418 ps, output
+stream 333 ps), and its views carry them. The figures in the rest of this
+guide are those of the base grade unless a table names ``g1200``.
+
 Hand-off views
 --------------
 

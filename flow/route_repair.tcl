@@ -181,7 +181,7 @@ if { [llength $rerouted] > 0 } {
     set route_text [read [set route_file [open $route_log]]]
     close $route_file
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {
-      set pin [string map {\\ {}} $pin]
+      # Keep the router's escapes, which the database's names carry too
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
       if { $inst ne "NULL" } {

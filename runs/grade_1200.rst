@@ -116,3 +116,47 @@ the ports before the chains exist. In release 1.1 a hold buffer happened
 to sit on every ``scan_in`` net. The stitch script now takes each
 ``scan_in`` through a BUFx4 beside its pin, as it already did for
 ``scan_out``, in both grades.
+
+The second run (flow of commit e1d36e6 with the repair stage's final
+guide setting) took 1,256 hold cells after the tree and 40 at global
+route, reached global route with +6.1 ps of setup in the flow's estimate
+and no overflow, and routed with 0 violations. The repair after routing
+added 371 hold buffers on 740 nets (``runs/route_repair.rst``). The whole
+sign-off run with ``--record`` on that layout gave SIGNOFF PASS (28
+checks passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+and record, which wrote the grade's figures), and the project's own checks
+passed (floorplan, SLVT share, scan shift, reset, latency at 128 and 512).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - First run, no repair after routing
+     - Second run
+   * - Setup slack, ``func``, SS / TT / FF
+     - +27.3 / +145.2 / +197.6 ps
+     - +27.5 / +147.2 / +199.1 ps
+   * - Hold slack, ``func`` and ``shift``, SS / TT / FF
+     - +7.0 / +12.4 / +4.6 ps
+     - +21.9 / +15.7 / +11.5 ps
+   * - Placed cells, utilization
+     - 79,480, 54.7%
+     - 80,051, 54.9%
+   * - SLVT share
+     - 0.24%
+     - 0.22%
+   * - Power, workload at TT (macros)
+     - 114.7 mW (75.2)
+     - 114.8 mW (75.2)
+   * - Static IR drop
+     - 1.59%
+     - 1.59%
+   * - Clock skew, port skew, clock slew
+     - 66.2, 30.2, 26.0 ps
+     - 64.9, 27.1, 33.2 ps
+   * - Electrical
+     - ``scan_in[6]`` without a port buffer
+     - pass
+
+Setup at SS needed no SLVT beyond the 0.2% that the base grade also
+takes. The worst path is still the DFE's history-to-partial-vector path.

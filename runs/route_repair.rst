@@ -133,6 +133,31 @@ The stage now extracts in a session of its own (``flow/extract_spef.tcl``),
 once on ``5_2_route.odb`` and once on ``5_3_repair.odb``, and the repair
 session reads only the SPEF.
 
+6. The stage with that change on the ``g1200`` layout (first run of the
+   grade with port buffers on ``scan_in``), guides kept on the changed nets
+   alone, 8 threads. The route fell from 399 markers to 282 and 281 in
+   three passes and was stopped there. Whether it would have cleared with
+   more passes was not tried.
+7. The same with the stored guides of every net. The markers fell from 399
+   to 282, 281, 1 and 0, and the stage ended normally.
+
+.. code-block:: text
+
+   route_repair: before func slow setup 27.4 hold 22.9 ps
+   route_repair: before func fast setup 198.4 hold 7.2 ps
+   [INFO RSZ-0046] Found 370 endpoints with hold violations.
+   route_repair: 371 cells added, 0 resized, 0 removed
+   route_repair: 740 nets to route again
+   route_repair: 740 nets routed again in 29.2 min, 0 violations
+   route_repair: after func slow setup 27.5 hold 22.2 ps
+   route_repair: after func fast setup 198.8 hold 11.5 ps
+   route_repair: 371 cells added, 740 nets routed again, 34.7 min in all
+
+The router's peak was 26.3 GB. Although only 740 nets changed, each pass
+visits the whole die, so the route takes about as long as the first
+detailed route's last passes. The 12 ps margin came out at 11.5 ps after
+the new wires were extracted, so the new cells' wires cost 0.5 ps.
+
 .. list-table::
    :header-rows: 1
 

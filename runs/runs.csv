@@ -30,3 +30,5 @@ route_repair_guides_all,22234ba (release 1.1 layout; flow/route_repair.tcl; hold
 route_repair_guides_changed,22234ba (release 1.1 layout; flow/route_repair.tcl; hold margin 12 ps; guides on the 878 changed nets only),detailed route of the repair (crashed after the first pass),79717 (placed) + 439 hold buffers,,,,+71.1 (SS; flow extraction before repair),0,+5.0 (FF; flow extraction before repair); +12.0 estimated after,,1558160 after the first pass; SIGSEGV,route_repair.rst
 route_repair_control,22234ba (release 1.1 layout; 5_2_route.odb read and routed again with no edit and no extraction; guides on one net),first pass of detailed route only,79717 (placed),,,,,,,,235 after the first pass,route_repair.rst
 route_repair_extraction_test,22234ba (release 1.1 5_2_route.odb; extract_parasitics in the session; wires compared before and after),extraction only (no layout stage),79717 (placed),,,,,,,,821 of 822 sampled wires rewritten by the extraction,route_repair.rst
+route_repair_g1200_changed_guides,22234ba (g1200 layout of e1d36e6; extraction in its own session; guides on the 740 changed nets),detailed route of the repair (stopped after three passes),80051 (placed with 371 hold buffers),,,,+27.4 (SS; flow extraction before repair),0,+7.2 (FF; flow extraction before repair),,281 after the third pass,route_repair.rst
+route_repair_g1200,22234ba (g1200 layout of e1d36e6; extraction in its own session; guides on every net; margin 12 ps),repair stage complete (5_route.odb),80051 (placed with 371 hold buffers),,,0.22,+27.5 (SS; flow extraction after repair),0,+11.5 (FF; flow extraction after repair),,0 (router),route_repair.rst

@@ -5,10 +5,12 @@ of an oscilloscope acquisition ASIC. It filters records of 8-bit samples with a
 complex response by overlap-save FFT convolution (256-point forward and inverse
 radix-2^2 SDF transforms and a spectral multiply), equalizes them with an
 eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
-12-bit samples over AXI4-Stream. It is one flat ASAP7 block clocked at
-1.067 GHz (937 ps) with nine SRAM macros.
+12-bit samples over AXI4-Stream. It is one flat ASAP7 block with nine SRAM
+macros, built in two speed grades: 1.067 GHz (937 ps) and 1.2 GHz (833 ps).
 
-![Final layout, coloured by unit](runs/layout.png)
+![Final layout of the base grade, coloured by unit](runs/layout.png)
+
+The layout of grade `g1200` is drawn in `runs/layout_g1200.png`.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -22,21 +24,27 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 
 ## Status
 
-**SIGNOFF PASS, release 1.1.** Release 1.1 is commit 64ad056. In a fresh
-clone of it, with an empty `build/` and an empty HOME, `make signoff`
-(3,545 s), `make views` (322 s) and `signoff run signoff/jaconet_eq.toml
---release` (515 s) all exited 0: SIGNOFF PASS in both sign-off runs (29
-checks passed; not applicable: frozen, antenna, rebuilt, levels, faults),
-VIEWS PASS, and the project's own checks of the final layout passed.
-That is the release run
-(`runs/release_1_1.rst`, excerpts `runs/signoff_release_1_1_excerpt.txt`
-and `runs/views_check_release_1_1.txt`); every release 1.1 figure below
-comes from it. Later commits change documents and run records only.
+**Release 1.1 is signed off (commit 64ad056) and remains the release.
+Release 1.2 is not released.** Grade `g1200` (1,200 MHz) was built from
+the committed files in a development build of commit e1d36e6 with the
+repair stage's final guide setting (`runs/grade_1200.rst`) and gave SIGNOFF
+PASS with `--record`; its own checks and the whole-die DRC passed, but its
+views check failed (open items). The base grade of release 1.2 has no
+layout yet: in its development build the repair stage stopped at its
+detailed route (open items). No release run in a fresh clone has been made
+for release 1.2.
 
-Release 1.1 repairs hold by the class of endpoint (`runs/hold_recovery.rst`):
-1,323 hold cells after the tree where release 1.0 took 11,140. Its
-abstract cuts the M5 cover out round every signal pin, and its timing
-models give `VDD` and `VSS` as supply pins (`runs/views_pin_access.rst`).
+The block comes in two speed grades on the same 213.84 x 106.92 um outline,
+from the same RTL and the same synthesized netlist:
+
+| Grade | Clock | Layout | Sign-off configuration | Views |
+|---|---|---|---|---|
+| Base | 1,067 MHz (937 ps) | variant `base`, `make signoff` | `signoff/jaconet_eq.toml` | `make views`, into `build/views` |
+| `g1200` | 1,200 MHz (833 ps) | variant `g1200`, `make signoff-g1200` | `signoff/jaconet_eq_g1200.toml` | `make views-g1200`, into `build/views_g1200` |
+
+Release 1.2 also repairs setup and hold once more on the routed layout,
+timed on extracted parasitics (`runs/route_repair.rst`), and runs the
+flow's own DRC deck on the whole die (`make drc`, `runs/drc_whole_die.rst`).
 
 The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
 unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
@@ -44,58 +52,54 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Run |
+| Figure | Specification | `g1200`, development build | Release 1.1 (base, release run) | Run |
 |---|---|---|---|---|
-| Clock period | 937 ps | setup slack +71.1 ps at SS, +199.0 at TT, +250.8 at FF | +68.9, +196.8, +248.7 ps | sign-off |
-| Setup slack at SS (release 1.1 target) | at least +60 ps | +71.1 ps | +68.9 ps | sign-off (goals) |
-| Hold | met at every corner, both modes | +15.7 ps at SS, +12.7 at TT, +5.0 at FF | +26.8, +16.8, +8.1 ps | sign-off |
-| Hold cells after the tree (release 1.1 target) | at most 3,000 | 1,323 (`RSZ-0032`), 84 more at global route | 11,140, 122 | flow log |
-| Placed cells (release 1.1 target) | at most 82,000 | 79,717, utilization 54.8% | 89,563, 58.1% | sign-off (goals) |
-| Scan shift timing (mode shift, 10 ns) | met | setup +7.72 ns at SS, hold as in func | +7.73 ns | sign-off |
-| Clock tree | clock slew at most 60 ps, port skew at most 46.9 ps | 29.7 ps, 28.9 ps; latency 252.6 ps, skew 63.7 ps at SS | 27.5, 26.9; 252.5, 57.9 ps | sign-off |
-| Slew and capacitance at SS | at most 320 ps, Liberty's capacitance | worst 237.2 ps, 12.9 fF of 23.0; no pin over | 229.8 ps, 13.1 fF | sign-off |
-| Static IR drop | at most 3% per rail | 1.41% VDD (9.9 mV), 1.15% VSS (8.0 mV) | 1.41%, 1.15% | sign-off |
-| Power, workload at TT | (reported) | 102.1 mW, of which macros 66.8 (estimate: typical-only memory models) | 103.6 mW | sign-off |
-| Standard cells' power, workload at TT (release 1.1 target) | below 36.8 mW | 35.3 mW | 36.8 mW | sign-off (goals) |
-| Routing, DRC, LVS | clean | 0 router violations, opens and shorts; 0 deck violations on 49 of 242 windows; metal traced clean to every pin | the same | sign-off |
-| Netlist against RTL and synthesis | equal | both shown equal | the same | sign-off |
-| Latency, stall-free, N = 256 | at most 848 cycles | 709 cycles | 709 | sign-off (bench) |
-| Record overhead (workload) | at most 848 cycles | 693 cycles (17,077 for 16,384 samples) | 693 | sign-off (bench) |
-| Latency at N = 128 and 512 | at most 424 and 1,696 cycles | 387 and 1,357 cycles | the same | `scripts/latency_lengths.sh` in `make signoff` |
-| Bench, gate-level, coverage, mutants | pass, 90% | bench and gate-level simulation pass; 100% lines and branches; mutants 100% and 95% | the same | sign-off |
-| Scan | eight chains, shifted | 8 chains of 840/841 flops; shift passes through every chain; a `scan_en` change 8.8 ns before an edge fails as it must | the same | `scripts/scan_shift.sh` in `make signoff` |
-| Reset | no control output unknown after reset | outputs known 3 cycles into an 8-cycle reset | the same | `scripts/reset_xcheck.sh` in `make signoff` |
-| SLVT share | at most 32% of cells | 0.23% (182 of 79,726) | 0.20% | `scripts/check_slvt.py` in `make signoff` |
-| Utilization | 54% start | 53.7% start, 54.8% final (cells, taps and macros over the core) | 53.7%, 58.1% | `scripts/check_floorplan.py` in `make signoff` |
-| Pins and macros | pin sides and order, macro orientation | north stream pins in the fabric's order, south clock, reset and scan pins, `clk` at 106.908 um; macros face their logic | the same | `scripts/check_floorplan.py` in `make signoff` |
-| Die | 213.84 x 106.92 um | 213.84 x 106.92 um, 22,863.8 um2 | the same | sign-off (goals) |
-| Cells | about 50,000 (ceiling 100,000) | 77,462 synthesized, 79,717 placed | 77,462, 89,563 | sign-off |
-| Wire length, detailed route | (reported) | 265,789 um; 26.7 min, 23.4 GB at 8 threads | 276,641 um; 38.5 min, 25.6 GB | sign-off, flow log |
-| Hand-off views | read back | 346 of 346 port nets routed to the abstract, 0 violations; cut-outs of 346 pins held to the layout; supply pins in both models; arcs within 10 ps at SS and FF | no cut-outs, plain supply pins | `make views` |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; record wrote the grade's figures) | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met | +27.5 / +147.2 / +199.1 ps at 833 ps | +71.1 / +199.0 / +250.8 ps at 937 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +21.9 / +15.7 / +11.5 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
+| Hold cells | reported | 1,256 after the tree, 40 at global route, 371 after routing | 1,323, 84, none | flow log |
+| Placed cells, utilization | reported (base: at most 82,000) | 80,051, 54.9% | 79,717, 54.8% | sign-off |
+| SLVT share | at most 32% | 0.22% (179 of 80,060) | 0.23% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported | 114.8 mW, of which macros 75.2 (estimate), cells 39.6 | 102.1 mW, cells 35.3 | sign-off |
+| Static IR drop | at most 3% | 1.59% | 1.41% | sign-off |
+| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 64.9, port skew 27.1, slew 33.2 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
+| Wire length | reported | 265,599 um, 0 router violations | 265,789 um | sign-off |
+| Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | sign-off (bench) |
+| Own checks | pass | floorplan, SLVT, scan shift, reset, latency at 128 and 512 passed | passed | `make signoff` recipe |
+| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules | 0 outside stock rules (1.1 GDS, `runs/drc_whole_die.rst`) | `make drc` |
+| Hand-off views | VIEWS PASS | VIEWS FAIL: no access point for `rst_n` in the wrapper route | VIEWS PASS | `make views-g1200` |
 
 ## Release 1.1
 
-Commit 64ad056, signed off by the release run above. `make signoff` then
-`make views` rebuild everything from the committed files; the views are
-written into `build/views` and are not committed:
+Commit 64ad056, signed off by its release run (`runs/release_1_1.rst`,
+excerpts `runs/signoff_release_1_1_excerpt.txt` and
+`runs/views_check_release_1_1.txt`): in a fresh clone with an empty
+`build/` and HOME, `make signoff` (3,545 s), `make views` (322 s) and
+`signoff run signoff/jaconet_eq.toml --release` (515 s) all exited 0 with
+SIGNOFF PASS and VIEWS PASS. It has the base grade only. Check out that
+commit in a fresh clone and run `make signoff` and `make views` to rebuild
+it. Release 1.0 (commit 68c24aa, `runs/release_1_0.rst`) is rebuilt the same
+way. It differs from release 1.1 in its flow settings (a 25 ps global hold
+margin, memories clocked below their leaves) and its views.
+
+## Hand-off views
+
+`make views` (base) and `make views-g1200` write these views of the
+grade's final layout and read them back. They are not committed:
 
 | View | Contents |
 |---|---|
 | `jaconet_eq.gds` | Layout; the six memory types have no layout in the kit, so their nine instances are references that the chip's GDS merge supplies |
 | `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 with the M5 cover cut out 0.1 um round each signal pin (the layout's shapes inside a cut-out stay covered), and on the M8 straps |
 | `jaconet_eq.v` | Final netlist |
-| `jaconet_eq_func.sdc`, `jaconet_eq_shift.sdc` | Constraints of modes `func` and `shift` |
+| `jaconet_eq_func.sdc`, `jaconet_eq_shift.sdc` | Constraints of modes `func` and `shift`, with the grade's period and budgets |
 | `jaconet_eq.spef` | Parasitics; the kit has one set of extraction rules, so it serves the slow and fast corners |
 | `jaconet_eq_slow.lib`, `jaconet_eq_fast.lib` | Timing models at SS and FF, mode `func`, each written with one corner loaded, with `VDD` and `VSS` as `pg_pin` supply pins |
 
-`doc/integration.rst` is the chip team's guide: placement, supply, clock,
-timing, reset, packets, scan, latency and the estimates. The open items
-below hold for the release.
-
-Release 1.0 (commit 68c24aa, `runs/release_1_0.rst`) stays buildable: check
-out that commit in a fresh clone and run `make signoff` and `make views`.
-It differs from release 1.1 in its flow settings (a 25 ps global hold
-margin, memories clocked below their leaves) and its views.
+`doc/integration.rst` is the chip team's guide: grades, placement, supply,
+clock, timing, reset, packets, scan, latency and the estimates. Its layout
+figures are those of release 1.1 (base grade) unless a table names
+`g1200`. The open items below hold for both grades.
 
 ## Layout of the repository
 
@@ -126,26 +130,33 @@ make test
 ```
 
 This runs two parts side by side, each with its own log under `build/ci/`.
-The RTL part regenerates the vectors and checks that they equal the committed
-ones, runs the model's checks, runs `signoff run signoff/jaconet_eq.toml
---only lock,design,bench,coverage,mutants`, the latency script at lengths 128
-and 512 and the four-state reset check. The flow part runs the flow through
-global placement and holds the placed design to its constraints and floorplan
-(`signoff run --early` and `scripts/check_floorplan.py`). `.ci/run` calls it.
-In a fresh clone of commit 2777a38 with an empty HOME it passed in 604 s
-(RTL part 181 s, flow part 604 s) with the default thread counts.
+The RTL part regenerates the vectors and `design_g1200.json` and checks
+that they equal the committed ones, runs the model's checks, runs `signoff
+run signoff/jaconet_eq.toml --only lock,design,bench,coverage,mutants`, the
+latency script at lengths 128 and 512 and the four-state reset check, and
+then runs the flow of grade `g1200` through global placement. The other
+part runs the base grade's flow through global placement. Each flow is held
+to its constraints and floorplan (`signoff run --early` with the grade's
+configuration, which includes `lock`, and `scripts/check_floorplan.py`).
+`.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
+before the second grade was added, it passed in 620 s with the default
+thread counts. Its time with the second grade has not been measured.
 
 `make signoff` builds the layout of variant `base` from the committed files
-to GDS at 8 threads, then runs the project's own checks of
-the final layout and `signoff run signoff/jaconet_eq.toml` whole: floorplan,
-pins, macros and utilization (`scripts/check_floorplan.py`), the SLVT share,
-the scan shift through every chain (with a `scan_en` change that breaks the
-protocol, which must fail), the four-state reset check and the latency at
-lengths 128 and 512. It fails if any step fails. In the release run of
-release 1.1 the whole target took 3,545 s, of which detailed route 27.4
-minutes and 23.9 GB.
-`make views` then writes the hand-off views of that layout into
-`build/views` and reads them back (`scripts/check_views.py`).
+to GDS at 8 threads, then runs the project's own checks of the final layout
+and `signoff run signoff/jaconet_eq.toml` whole: floorplan, pins, macros and
+utilization (`scripts/check_floorplan.py`), the SLVT share, the scan shift
+through every chain (with a `scan_en` change that breaks the protocol, which
+must fail), the four-state reset check and the latency at lengths 128 and
+512. It fails if any step fails. `make signoff-g1200` does the same for
+grade `g1200` with `signoff/jaconet_eq_g1200.toml`. The two can run side by
+side in one checkout, since their detailed routes take turns through a lock
+file (`build/flow/route.lock`); each route takes about 24 GB. `make views`
+and `make views-g1200` then write the hand-off views of a grade's layout
+and read them back (`scripts/check_views.py`). `make drc` (or `make drc
+SIGNOFF_VARIANT=g1200`) runs the flow's KLayout deck on the whole GDS in
+windows and fails on any marker outside the rules that sign-off counts as
+stock.
 
 Other targets and scripts:
 
@@ -157,6 +168,8 @@ Other targets and scripts:
 | `scripts/scan_shift.sh DATABASE CHAINS` | Scan shift through every chain on a netlist from a database |
 | `scripts/prove_status_ready.sh` | Formal proof that mutant 97 is equivalent |
 | `make unit` | Unit testbenches |
+| `make -f Makefile.flow FLOW_VARIANT=NAME flow-repair` | Timing repair on a variant's routed layout, with its own stage database (`5_3_repair.odb`) |
+| `make grades` | Writes `design_g1200.json` from `design.json` and checks it against the committed file |
 
 ## Open items
 
@@ -164,11 +177,14 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Hold at FF | Met with +5.0 ps at FF (release 1.0: +8.1). The flow repairs hold on estimates, which read the registers' hold within 7.5 ps of the extracted layout for 99% of endpoints but 18 ps too high on one long scan link of release 1.0 (`runs/hold_recovery.rst`); a hold repair after detailed route on extracted parasitics was tried and dropped, because OpenROAD's detailed router then routed every net again and crashed |
-| Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh` (SymbiYosys, `abc pdr`) with `scan_en` low and from an all-zero start, on a model whose clock gates are turned into enables; sign-off still lists it as a survivor (control mutants 95%, limit 90%) |
-| DRC coverage | Sign-off's deck draws 49 of the die's 242 windows. On the release 1.1 layout its default draw and 11 more (`--only drc --seed 1` to `11`, run on the same layout before the release run) were all clean and cover 77.3% of the die's area (`runs/drc_draws_1_1.txt`); on release 1.0, 32 draws covered 82.2% (`runs/drc_draws.txt`). The rest has not been checked, and the flow's deck has not run on the whole GDS |
-| Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates, and the GDS leaves them as references for the chip's merge |
-| Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check reads the layout's DEF for the cut-outs, looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes and stops if they change; the M5 cover leaves the first and last 2.16 um of the die's width uncovered, as before, and nothing checks it; each output has one clock-to-output value, the late one (up to 25.7 ps after the earliest change at SS, 12.9 at FF); there are no timing models of the shift mode (the guide gives the scan ports' arcs); with the shift SDC, OpenSTA leaves the registers behind clock gates unclocked (the guide says how to time them) |
-| CI time | `.ci/run` passed in 620 s in a fresh clone of 855fbbd on this machine (15 cores); its time on CI's own machine is not measured |
-| Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run it passed (2 of 2 items) |
-| Cell count | 77,462 synthesized and 89,563 placed cells against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Release run of 1.2 | Not made. Both grades must be built in a fresh clone with `make signoff`, `make signoff-g1200`, `make views`, `make views-g1200`, `make drc` for each grade and `signoff run ... --release` for each configuration |
+| Base grade of 1.2 | Its development build stopped in the repair stage: the router reported `DRT-1231` (no access point) on `u_stream_in/pin_data[74]$_DFF_P_/SI`, and the stage's retry looked the instance up without the router's escapes and failed. The retry now keeps the escapes; this has not been run. Before repair, the flow read setup +78.7 ps at SS and hold +7.0 ps at FF |
+| `g1200` views | The views check's wrapper route stops with `DRT-0073` on `rst_n`. In this layout `rst_n`'s own wire leaves the pin, jogs on M4 and returns on M5 0.1 um beside the pin, and the abstract covers that jog as an obstruction. The cause of the missing access point is not settled |
+| CI time | Not measured with the second grade; 620 s on a fresh clone of 855fbbd before it |
+| Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
+| DRC coverage | The flow's deck ran on the whole GDS of release 1.1 and of the `g1200` development build, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
+| Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
+| Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
+| Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
+| Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run of 1.1 it passed (3 of 3 items) |
+| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1 and 80,051 in `g1200`, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
