@@ -188,18 +188,28 @@ views rerun the wrapper's 346 port nets routed to the abstract with its
 cut-outs with 0 violations.
 
 A cut-out must not uncover a wire that your router cannot see. Inside each
-cut-out, every M5 shape of the block stays covered, grown by the M5 spacing
-of 0.024 um, unless it is the pin's own wire in line with the pin. These
-covers are drawn from the layout's own shapes each time the views are
-written. On the release 1.0 layout they kept 19 shapes covered round 7 of
-the 346 pins (views rerun), and on the release 1.1 layout shapes other than
-the pin's own wire lie within 0.3 um of 8 pins, none of them uncovered
-(views check).
+cut-out, every M5 shape of another net stays covered, grown by the M5
+spacing of 0.024 um. The pin's own wire in line with the pin stays open,
+and the rest of the pin's own wire inside the cut-out is part of the pin:
+the abstract lists it as further shapes of the pin, at the die's edge only
+the first. These shapes are drawn from the layout each time the views are
+written. On the release 1.0 layout the covers kept 19 shapes covered round
+7 of the 346 pins (views rerun), and on the release 1.1 layout shapes other
+than the pin's own wire lay within 0.3 um of 8 pins, none of them
+uncovered (views check).
+
+Up to release 1.1 the pin's own wire out of line was covered like another
+net's. In the first ``g1200`` layout, ``rst_n``'s own wire leaves the pin,
+jogs on M4 and returns on M5 0.072 um beside it; covered and grown by
+0.024 um, it came 0.048 um from the pin, within the 0.072 um that the
+router keeps from an obstruction, and the wrapper route found no access
+point on ``rst_n`` (DRT-0073). A wire of the pin's own net needs no
+spacing from the pin, so it is now part of the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Shapes in a plain 0.1 um cut-out
+   * - Shapes in a plain 0.1 um cut-out, release 1.0 layout
      - Pins
    * - Another net's wire inside the cut-out
      - 1

@@ -87,6 +87,7 @@ def main():
 
     # Read the pins, the obstructions and the outline
     pin_boxes = {}
+    pin_last_rect = {}
     supply_boxes = set()
     obstruction = {}
     size = None
@@ -121,6 +122,7 @@ def main():
                 supply_boxes.add((layer, box))
             else:
                 pin_boxes.setdefault(layer, []).append((pin, box))
+                pin_last_rect[pin] = number
     if obs_start is None or obs_end is None:
         die(f"{raw_lef} has no OBS section")
     if size is None:
@@ -165,15 +167,21 @@ def main():
         die(f"{pin_file} names {len(pin_nets)} signal pins, {raw_lef} {len(named)}")
 
     # Cut the pin layer's cover round each signal pin
-    # Inside a cut-out, every shape of the layout stays covered, grown by the
-    # layer's spacing, unless it is the pin's own wire in line with the pin,
-    # because an uncovered shape is hidden from the router at the level above.
+    # Inside a cut-out, every shape of another net stays covered, grown by
+    # the layer's spacing, because an uncovered shape is hidden from the
+    # router at the level above. The pin's own wire in line with the pin
+    # stays open. The rest of the pin's own wire inside the cut-out becomes
+    # part of the pin: covered as an obstruction and grown, a wire of the
+    # same net beside the pin came within the router's spacing of the pin
+    # itself and left it no access point (DRT-0073), though the level
+    # above may touch it, being the same net.
     # M4 and M6 keep their whole cover. They take wires along their tracks
     # only, across the pins' direction, so a cut-out there would be an island
     # inside the cover that no wire can enter, and no via onto the pin from
     # above or below could be reached.
     die_box = (0.0, 0.0, size[0], size[1])
     body = ["  OBS"]
+    pin_extra = {}
     counts = {}
     summary = []
     for layer, boxes in obstruction.items():
@@ -194,7 +202,11 @@ def main():
             cut_outs.append(cut_out)
             found = 0
             for owner, shape in shapes.get(layer, []):
-                if owner == pin_nets[name] and in_line(shape, box):
+                if owner == pin_nets[name]:
+                    if not in_line(shape, box):
+                        joined = intersection(shape, cut_out)
+                        if joined and joined not in pin_extra.get(name, {}).get(layer, []):
+                            pin_extra.setdefault(name, {}).setdefault(layer, []).append(joined)
                     continue
                 cover = intersection(grow(shape, spacing[layer]), cut_out)
                 if cover:
@@ -206,8 +218,11 @@ def main():
         body.append(f"    LAYER {layer} ;")
         body.extend(rect_line(tile) for tile in tiles)
         body.extend(rect_line(box) for box in sorted(set(kept)))
+        joined = [name for name in pin_extra if layer in pin_extra[name]]
         summary.append(f"{layer} cut out round {len(cut_outs)} pins by {PIN_CLEARANCE} um, "
-                       f"{len(kept)} shapes of the layout kept covered round {guarded} of them")
+                       f"{len(kept)} shapes of other nets kept covered round {guarded} of them, "
+                       f"{sum(len(pin_extra[name][layer]) for name in joined)} shapes of the pin's own wire "
+                       f"added to {len(joined)} pins")
     for layer in SPECIAL_LAYERS:
         own = sorted(box for box in special.get(layer, ()) if (layer, box) not in supply_rounded)
         counts[layer] = len(own)
@@ -216,8 +231,28 @@ def main():
             body.extend(rect_line(box) for box in own)
     body.append("  END")
 
+    # Add the own wire's shapes to their pins, after each pin's last RECT
+    # The raw pins hold one layer each, so the shapes join that LAYER
+    # statement.
+    pin_layers = {}
+    for layer, boxes in pin_boxes.items():
+        for name, _ in boxes:
+            pin_layers.setdefault(name, set()).add(layer)
+    extra_lines = {}
+    for name, layers in pin_extra.items():
+        if set(layers) != pin_layers.get(name, set()) or len(layers) != 1:
+            die(f"pin {name} on {sorted(pin_layers.get(name, []))}, its own wire added on {sorted(layers)}")
+        for layer, boxes in layers.items():
+            extra_lines[pin_last_rect[name]] = [rect_line(box) for box in sorted(boxes)]
+    if any(number > obs_start for number in extra_lines):
+        die(f"{raw_lef}: pins after the OBS section, which this generator does not read")
+    head = []
+    for number, line in enumerate(lines[:obs_start]):
+        head.append(line)
+        head.extend(extra_lines.get(number, []))
+
     # Mark the clock pin
-    out = lines[:obs_start] + body + lines[obs_end + 1:]
+    out = head + body + lines[obs_end + 1:]
     text = "\n".join(out) + "\n"
     for name in CLOCK_PINS:
         pattern = re.compile(r"(  PIN %s\n(?:    DIRECTION \w+ ;\n)?)    USE SIGNAL ;" % re.escape(name))

@@ -168,55 +168,94 @@ if { $unguided > 0 } {
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # next to a new cell. That net's wires are removed too and the router runs
-# again, up to three times.
+# again. In the base grade's first build of this stage it then stopped on
+# another pin, and on the third try it kept 544 violations between clock
+# nets and the rails through all its passes. So when the second try does
+# not end clean, every signal wire is removed and the whole die is routed
+# from the kept guides, as a fresh detailed route does.
+proc route_violations { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set drc_file [open $report]
+  set count [regexp -all {violation type} [read $drc_file]]
+  close $drc_file
+  return $count
+}
 set route_start [clock seconds]
 set route_log $reports/5_3_repair_route.log
-set route_args [list -output_drc $reports/5_3_repair_drc.rpt -verbose 1]
+set route_drc $reports/5_3_repair_drc.rpt
+set route_args [list -output_drc $route_drc -verbose 1]
+set route_mode changed
+set violations 0
 if { [llength $rerouted] > 0 } {
   for {set attempt 1} {1} {incr attempt} {
-    if { ![catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
+    file delete -force $route_drc
+    set stopped [catch { tee -file $route_log [list detailed_route {*}$route_args] } message]
+    set violations [expr { $stopped ? -1 : [route_violations $route_drc] }]
+    if { $violations == 0 } {
       break
     }
+    set tried $reports/5_3_repair_route_$attempt.log
+    file copy -force $route_log $tried
+    if { $route_mode eq "whole" } {
+      utl::error FLW 791 "route_repair: whole-die route did not end clean ([expr { $stopped ? $message : "$violations violations" }]), see $tried"
+    }
     set stranded {}
-    set route_text [read [set route_file [open $route_log]]]
-    close $route_file
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {
-      # Keep the router's escapes, which the database's names carry too
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-      if { $inst ne "NULL" } {
-        set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
-        set net [$iterm getNet]
-      } else {
-        set net [[$block findBTerm $pin] getNet]
+    if { $stopped } {
+      set route_text [read [set route_file [open $route_log]]]
+      close $route_file
+      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {
+        # Keep the router's escapes, which the database's names carry too
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+        if { $inst ne "NULL" } {
+          set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+          set net [$iterm getNet]
+        } else {
+          set net [[$block findBTerm $pin] getNet]
+        }
+        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          lappend stranded [$net getName]
+        }
       }
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    }
+    if { $attempt == 1 && [llength $stranded] > 0 } {
+      puts "route_repair: DRT-1231 on [join $stranded {, }], their wires removed, routing again"
+      lappend rerouted {*}$stranded
+      continue
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        if { [llength [$net getGuides]] == 0 } {
+          utl::error FLW 795 "route_repair: net [$net getName] has no guide for the whole-die route"
+        }
         odb::dbWire_destroy [$net getWire]
-        lappend stranded [$net getName]
+        incr cleared
       }
     }
-    if { $attempt >= 3 || [llength $stranded] == 0 } {
-      utl::error FLW 791 "route_repair: detailed route stopped ($message), see $route_log"
-    }
-    puts "route_repair: DRT-1231 on [join $stranded {, }], their wires removed, routing again"
-    lappend rerouted {*}$stranded
+    set route_mode whole
+    puts "route_repair: try $attempt ended with [expr { $stopped ? $message : "$violations violations" }]; wires of all $cleared signal nets removed, routing the whole die from the guides"
   }
 }
 set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
 if { ![design_is_routed] } {
   utl::error FLW 792 "route_repair: nets left unrouted"
 }
-set violations 0
-if { [file exists $reports/5_3_repair_drc.rpt] } {
-  set drc_file [open $reports/5_3_repair_drc.rpt]
-  set violations [regexp -all {violation type} [read $drc_file]]
-  close $drc_file
-}
-if { $violations > 0 } {
-  utl::error FLW 793 "route_repair: $violations routing violations, see $reports/5_3_repair_drc.rpt"
+if { $violations != 0 } {
+  utl::error FLW 793 "route_repair: routing violations, see $route_drc"
 }
 check_antennas -report_file $reports/5_3_repair_antennas.log
-puts [format "route_repair: %d nets routed again in %.1f min, 0 violations" [llength [lsort -unique $rerouted]] $route_minutes]
+if { $route_mode eq "whole" } {
+  puts [format "route_repair: whole die routed again in %.1f min, 0 violations" $route_minutes]
+} else {
+  puts [format "route_repair: %d nets routed again in %.1f min, 0 violations" [llength [lsort -unique $rerouted]] $route_minutes]
+}
 orfs_write_db $results/5_3_repair.odb
 
 # Time again on new parasitics
@@ -233,5 +272,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 orfs_write_db $results/5_route.odb
 file copy -force $results/5_1_grt.sdc $results/5_route.sdc
-puts [format "route_repair: %d cells added, %d nets routed again, %.1f min in all" \
-  $added [llength [lsort -unique $rerouted]] [expr { ([clock seconds] - $start_time) / 60.0 }]]
+puts [format "route_repair: %d cells added, %s routed again, %.1f min in all" $added \
+  [expr { $route_mode eq "whole" ? "the whole die" : "[llength [lsort -unique $rerouted]] nets" }] \
+  [expr { ([clock seconds] - $start_time) / 60.0 }]]

@@ -307,7 +307,7 @@ for name, pin in sorted(signal_pins.items()):
     if sides != [expected]:
         fail(f"LEF pin {name} on edge {sides or 'none'}, expected {expected}")
     elif expected == "north":
-        north_x[name] = min(box[0] for _, box in pin["shapes"])
+        north_x[name] = min(box[0] for _, box in pin["shapes"] if edge_of(box))
     for layer, box in pin["shapes"]:
         if any(overlaps(box, blocked) for blocked in obstructions.get(layer, [])):
             covered.append(name)
@@ -655,10 +655,12 @@ outline = (0.0, 0.0, width, height)
 
 
 # Hold each cut-out of the pin layer to the layout's own shapes
-# Round every signal pin, no shape of the layout may lie uncovered, grown by
-# the layer's spacing, except the pin's own wire in line with the pin.
-# The shapes are read from the layout's DEF, apart from the LEF writer's
-# query of the database.
+# Round every signal pin, no shape of another net may lie uncovered, grown
+# by the layer's spacing. The pin's own wire in line with the pin may stay
+# open; the rest of its own wire must lie inside the pin's shapes or the
+# obstructions. A pin's shape at the die's edge is the pin proper, and its
+# other shapes are its own wire. The shapes are read from the layout's DEF,
+# apart from the LEF writer's query of the database.
 pin_layer_names = sorted({layer for pin in signal_pins.values() for layer, _ in pin["shapes"]})
 if len(pin_layer_names) != 1:
     fail(f"signal pins on {pin_layer_names}, where the cut-out check expects one layer")
@@ -673,7 +675,11 @@ else:
     layer_spacing = float(tech_layers.get(pin_layer, {}).get("spacing", "nan"))
     if not math.isfinite(layer_spacing):
         fail(f"technology LEF {args.tech_lef} gives no spacing for {pin_layer}")
-    pin_list = sorted((box, name) for name, pin in signal_pins.items() for layer, box in pin["shapes"])
+    pin_list = sorted((box, name) for name, pin in signal_pins.items() for layer, box in pin["shapes"]
+                      if edge_of(box))
+    pin_wire = {name: [box for layer, box in pin["shapes"] if not edge_of(box)] for name, pin in signal_pins.items()}
+    for name in sorted(name for name, boxes in pin_wire.items() if boxes and name not in {n for _, n in pin_list}):
+        fail(f"LEF pin {name} has shapes, none at the die's edge")
     pin_bins = {}
     for box, name in pin_list:
         near = grown(box, PIN_REACH)
@@ -712,18 +718,26 @@ else:
             fail(f"cells {sorted(masters & shaped)[:3]} have {pin_layer} shapes, which this check does not place")
         exposed = {}
         guarded = set()
+        joined = set()
         for owner, box in layout_shapes:
             for name, pin_box in near_pins(box).items():
                 tall = pin_box[3] - pin_box[1] >= pin_box[2] - pin_box[0]
                 in_line = (box[0] >= pin_box[0] - EDGE_EPSILON and box[2] <= pin_box[2] + EDGE_EPSILON) if tall \
                     else (box[1] >= pin_box[1] - EDGE_EPSILON and box[3] <= pin_box[3] + EDGE_EPSILON)
-                if owner == pin_net.get(name) and in_line:
+                own = owner == pin_net.get(name)
+                if own and in_line:
                     continue
-                guarded.add(name)
-                region = clip(clip(grown(box, layer_spacing), grown(pin_box, PIN_REACH)), outline)
+                if own:
+                    joined.add(name)
+                    region = clip(clip(box, grown(pin_box, PIN_REACH)), outline)
+                    covers = obstructions.get(pin_layer, []) + pin_wire.get(name, []) + [pin_box]
+                else:
+                    guarded.add(name)
+                    region = clip(clip(grown(box, layer_spacing), grown(pin_box, PIN_REACH)), outline)
+                    covers = obstructions.get(pin_layer, [])
                 if region is None:
                     continue
-                covers = [cover for cover in obstructions.get(pin_layer, []) if overlaps(cover, region)]
+                covers = [cover for cover in covers if overlaps(cover, region)]
                 if subtract_boxes(region, covers):
                     exposed.setdefault(name, []).append((owner, box))
         unnamed = sorted(name for name in signal_pins if name not in pin_net)
@@ -734,8 +748,10 @@ else:
             if subtract_boxes(clip(grown(box, 0.01), outline), obstructions.get(pin_layer, []) + [box]):
                 opened += 1
         say(f"cut-outs: {opened} of {len(pin_list)} signal pins have a cut-out on {pin_layer}; "
-            f"{len(layout_shapes)} layout shapes within {PIN_REACH} um of them, other shapes than the pin's own "
-            f"wire near {len(guarded)} pins, uncovered within {layer_spacing} um round {len(exposed)} pins")
+            f"{len(layout_shapes)} layout shapes within {PIN_REACH} um of them, other nets' shapes near "
+            f"{len(guarded)} pins, the pin's own wire out of line near {len(joined)} pins, "
+            f"{sum(len(boxes) for boxes in pin_wire.values())} own-wire shapes in the pins, "
+            f"uncovered (other nets within {layer_spacing} um) round {len(exposed)} pins")
         for name, found in sorted(exposed.items())[:10]:
             owner, box = found[0]
             say(f"  {name}: {len(found)} shapes uncovered, first of {owner} at "

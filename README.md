@@ -90,7 +90,7 @@ grade's final layout and read them back. They are not committed:
 | View | Contents |
 |---|---|
 | `jaconet_eq.gds` | Layout; the six memory types have no layout in the kit, so their nine instances are references that the chip's GDS merge supplies |
-| `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 with the M5 cover cut out 0.1 um round each signal pin (the layout's shapes inside a cut-out stay covered), and on the M8 straps |
+| `jaconet_eq.lef` | Abstract: outline, 346 signal pins on M5 (north stream pins in the fabric's order, south clock, reset and scan pins), 39 M9 straps each of `VDD` and `VSS` as the supply pins, obstructions over M1 to M7 with the M5 cover cut out 0.1 um round each signal pin (other nets' shapes inside a cut-out stay covered; the pin's own wire there is part of the pin), and on the M8 straps |
 | `jaconet_eq.v` | Final netlist |
 | `jaconet_eq_func.sdc`, `jaconet_eq_shift.sdc` | Constraints of modes `func` and `shift`, with the grade's period and budgets |
 | `jaconet_eq.spef` | Parasitics; the kit has one set of extraction rules, so it serves the slow and fast corners |
