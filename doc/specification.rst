@@ -830,9 +830,19 @@ Timing repair after routing
 
 Both grades repair setup and then hold once more on the routed layout,
 timed on parasitics extracted at both corners. Only the nets that the
-repair touched are routed again. Hold at FF is repaired to at least
-+10 ps in both modes, because flat chip timing has read hold inside an
-ASAP7 block 4 to 6 ps worse than the block alone.
+repair touched are routed again. If the router stops on a pin without an
+access point, the wires of that pin's net are removed and the route runs
+again; if that route does not end clean either, every signal wire is
+removed and the whole die is routed again from the kept global route.
+
+Hold at FF must be at least +10 ps in both modes at sign-off, because flat
+chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the
+block alone, and the rest covers the chip's own clock and extraction
+differences at the block's edge. The stage repairs hold to a 12 ps margin:
+its extraction and timing equal sign-off's to 0.01 ps on the endpoints
+under 20 ps, and the 2 ps above the target cover the new cells' wires,
+which the repair can only estimate until the layout is extracted again.
+Hold cells keep 60 ps of setup at SS.
 
 RTL freeze
 ----------

@@ -158,6 +158,44 @@ visits the whole die, so the route takes about as long as the first
 detailed route's last passes. The 12 ps margin came out at 11.5 ps after
 the new wires were extracted, so the new cells' wires cost 0.5 ps.
 
+8. The base grade's first build of this stage (development build of
+   e1d36e6): before repair, setup +78.7 ps at SS and hold +7.0 ps at FF;
+   400 hold cells, 800 nets to route again. The router stopped in its
+   second optimization pass with ``DRT-1231`` on
+   ``u_stream_in/pin_data\[74\]$_DFF_P_/SI``, and the stage's retry looked
+   the instance up without the router's escapes and failed. 20155ed keeps
+   the escapes.
+9. The release build of 20155ed, base grade (fresh clone, 8 threads): the
+   same figures up to the route, and the same stop on the same pin. The
+   retry removed the wires of ``u_stream_in/_0567_`` and stopped again in
+   the second optimization pass, with ``DRT-1231`` on the ``SE`` pin of
+   ``u_fft_forward/stages\[6\].twiddle_after.twiddle/multiplier/imag_product_imag_digits\[13\]$_DFF_P_``
+   (net ``net3540``). The third try, with that net's wires removed too,
+   went from 1,023 markers to 815, 816, 547 and 544, then ran 60 passes at
+   544 with nothing to route, and the stage failed (``FLW-0793``) after
+   94 min, peak 27.2 GB. Of the 544 markers, 483 were metal spacing, 49
+   shorts and 12 end-of-line rules; 392 name ``VDD`` or ``VSS``, mostly
+   against clock nets (``clknet_*`` and gated clocks) on M1 and M2, which
+   the repair did not change.
+
+.. code-block:: text
+
+   route_repair: 400 cells added, 0 resized, 0 removed
+   route_repair: 800 nets to route again
+   [ERROR DRT-1231] Pin u_stream_in/pin_data\[74\]$_DFF_P_/SI does not have access point
+   route_repair: DRT-1231 on u_stream_in/_0567_, their wires removed, routing again
+   [ERROR DRT-1231] Pin u_fft_forward/stages\[6\].twiddle_after.twiddle/multiplier/imag_product_imag_digits\[13\]$_DFF_P_/SE does not have access point
+   route_repair: DRT-1231 on net3540, their wires removed, routing again
+       Completing 100% with 544 violations.
+   [ERROR FLW-0793] route_repair: 544 routing violations, see build/flow/reports/asap7/jaconet_eq/base/5_3_repair_drc.rpt
+
+Since then the stage removes the wires of the nets that ``DRT-1231`` names
+once, and if that second route does not end clean either, it removes every
+signal wire and routes the whole die from the kept guides, as a fresh
+detailed route does. The guides of every net stay in the database, so
+the whole-die route has the same global route as the first one, with the
+new cells' nets from the incremental global route.
+
 .. list-table::
    :header-rows: 1
 

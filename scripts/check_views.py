@@ -36,8 +36,13 @@ SUPPLY_PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 SOUTH_PORTS = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
 KNOWN_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\S* has no liberty cell")]
 # The route session reads no Liberty, so the global router has no timing.
+# A pin whose own wire lies in its cut-out has more than one polygon, and
+# OpenROAD's pin access then warns once for each planar access point that it
+# tries (DRT-6000) and takes that end point from the first polygon; the
+# route's own figures (every net routed, no violation) judge the outcome.
 ROUTE_WARNINGS = [re.compile(r"\[WARNING ORD-2011\] LEF master \S+ has no liberty cell"),
-                  re.compile(r"\[WARNING GRT-0300\] Timing is not available")]
+                  re.compile(r"\[WARNING GRT-0300\] Timing is not available"),
+                  re.compile(r"\[WARNING DRT-6000\] Macro pin has more than 1 polygon")]
 EDGE_EPSILON = 0.0005
 # Shapes of the layout are held to the abstract this far round each pin
 PIN_REACH = 0.3
