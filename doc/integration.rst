@@ -47,6 +47,13 @@ The port budgets of ``g1200`` are the base budgets scaled by 833/937
 stream 333 ps), and its views carry them. The figures in the rest of this
 guide are those of the base grade unless a table names ``g1200``.
 
+Which views to take: for the base grade, the views of release 1.1
+(commit 64ad056, ``make signoff`` and ``make views`` in a fresh clone of
+it); the base grade of release 1.2 has no layout yet. For ``g1200``, the
+views of the release-run clone of 1.2, written by ``make views-g1200``
+from the flow of commit e6dc534 and read back with VIEWS PASS; ``g1200``
+is not part of a signed-off release.
+
 Hand-off views
 --------------
 
@@ -199,12 +206,17 @@ than the pin's own wire lay within 0.3 um of 8 pins, none of them
 uncovered (views check).
 
 Up to release 1.1 the pin's own wire out of line was covered like another
-net's. In the first ``g1200`` layout, ``rst_n``'s own wire leaves the pin,
+net's. In the ``g1200`` layout, ``rst_n``'s own wire leaves the pin,
 jogs on M4 and returns on M5 0.072 um beside it; covered and grown by
 0.024 um, it came 0.048 um from the pin, within the 0.072 um that the
 router keeps from an obstruction, and the wrapper route found no access
 point on ``rst_n`` (DRT-0073). A wire of the pin's own net needs no
-spacing from the pin, so it is now part of the pin.
+spacing from the pin, so it is now part of the pin. Such a pin has more
+than one polygon, and OpenROAD's pin access warns about it
+(``DRT-6000 Macro pin has more than 1 polygon``) and takes the end point
+of a planar access from one polygon only. In the ``g1200`` views check
+the wrapper's 346 port nets still routed with 0 violations; other
+routers were not tried.
 
 .. list-table::
    :header-rows: 1

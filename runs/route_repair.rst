@@ -55,7 +55,9 @@ Margin
 Hold is repaired to 12 ps, 2 ps above the target. Since the stage reads
 sign-off's hold to 0.01 ps before the repair, the 2 ps are only for the new
 cells' wires, which the repair estimates from the global route until the
-layout is extracted again. This allowance has not been checked, because no
+layout is extracted again. In grade ``g1200`` the new wires cost 0.5 ps
+(trial 7 and the release build: 11.5 ps after extraction, equal to
+sign-off's); in the base grade it has not been checked, because no base
 trial got through the route.
 
 .. code-block:: text
@@ -196,6 +198,61 @@ detailed route does. The guides of every net stay in the database, so
 the whole-die route has the same global route as the first one, with the
 new cells' nets from the incremental global route.
 
+10. The release build of 58cd843, base grade, from the repair stage on:
+    the same figures up to the route, the same stop on
+    ``u_stream_in/pin_data\[74\]$_DFF_P_/SI``, and after the retry the
+    same stop on the ``SE`` pin of ``net3540``. The stage then removed the
+    wires of all 79,254 signal nets and routed the whole die from the kept
+    guides: 6,483 markers after the first pass, then 1,027, 745 and 546,
+    and 544 from the fifth pass on, through all 64 passes (26.3 min,
+    peak 27.0 GB). The stage failed (``FLW-0791``). The 544 markers have
+    the same make-up as in trial 9 (483 metal spacing, 49 shorts, 12
+    end-of-line), and again name mostly the gated clocks' root nets
+    (``clknet_0_*``) and the rails on M1 and M2, beside the clock gates'
+    instances. The first detailed route of the same layout, before the
+    repair, ended with 0 violations. In the ``g1200`` grade the stage
+    routed only the changed nets and ended clean in both builds.
+
+.. code-block:: text
+
+   route_repair: try 2 ended with DRT-1231; wires of all 79254 signal nets removed, routing the whole die from the guides
+       Completing 100% with 6483 violations.
+       Completing 100% with 544 violations.
+   [ERROR FLW-0791] route_repair: whole-die route did not end clean (544 violations), see build/flow/reports/asap7/jaconet_eq/base/5_3_repair_route_3.log
+
+A route that converges to the same 544 markers from the old wires and
+from none points at something that the stage's session gives the router
+and the first route's session did not, or at the 400 new cells, rather
+than at the route itself.
+
+Control: the stage's session of 58cd843 with the two ``repair_timing``
+calls taken out, on a copy of the same base ``5_2_route.odb`` (a scratch
+variant outside the release build), removing every signal wire and
+routing the whole die from the kept guides. It went 5,973, 449, 208, 3, 3,
+3 and 0 markers and ended clean in 32.6 min (peak 26.0 GB). So the
+session itself routes this layout clean, and the 544 markers come with
+the 400 new cells. Since the markers sit at the clock gates and their
+gated clocks' root nets, and not on the new cells' own nets, a likely
+cause is new cells placed beside clock gates or clock buffers, whose
+pins the router must then reach past the rails under the clock nets'
+double-spacing rule; this has not been checked. The next trial should
+keep the repair's new cells off the sites next to clock-tree cells
+(placement padding on those masters during the stage's
+``detailed_placement``) and judge it with this control.
+
+.. code-block:: text
+
+   probe: all signal wires removed, no repair, whole-die route
+       Completing 100% with 5973 violations.
+       Completing 100% with 449 violations.
+       Completing 100% with 208 violations.
+       Completing 100% with 3 violations.
+       Completing 100% with 0 violations.
+   [INFO DRT-0267] cpu time = 03:26:24, elapsed time = 00:32:33, memory = 23471.24 (MB), peak = 25980.41 (MB)
+
+Summary of trials 1 to 3 on the release 1.1 layout
+--------------------------------------------------
+
 .. list-table::
    :header-rows: 1
 
@@ -228,8 +285,8 @@ new cells' nets from the incremental global route.
      -
      - failed, 1,558,160 violations after the first pass, crash
 
-Not done or not checked: the final stage and ``signoff run`` on a repaired
-layout, any figure after the repair but the repair's own estimate, the 2 ps
-allowance of the margin, the retry on ``DRT-1231`` (never reached), and the
-1,200 MHz grade, on which the stage has not run. Until the route works, the
-flow's ``flow-final`` runs this stage and stops in its detailed route.
+Trials 1 to 3 did not reach the final stage. The stage has since run to
+sign-off in grade ``g1200`` (trial 7 and the release build, where
+sign-off read hold +11.5 ps at FF, so the 2 ps allowance held with 1.5 ps
+to spare). In the base grade it has not produced a layout (trials 8 to
+10); until it does, ``make signoff`` of the base grade stops in this stage.

@@ -32,3 +32,9 @@ route_repair_control,22234ba (release 1.1 layout; 5_2_route.odb read and routed 
 route_repair_extraction_test,22234ba (release 1.1 5_2_route.odb; extract_parasitics in the session; wires compared before and after),extraction only (no layout stage),79717 (placed),,,,,,,,821 of 822 sampled wires rewritten by the extraction,route_repair.rst
 route_repair_g1200_changed_guides,22234ba (g1200 layout of e1d36e6; extraction in its own session; guides on the 740 changed nets),detailed route of the repair (stopped after three passes),80051 (placed with 371 hold buffers),,,,+27.4 (SS; flow extraction before repair),0,+7.2 (FF; flow extraction before repair),,281 after the third pass,route_repair.rst
 route_repair_g1200,22234ba (g1200 layout of e1d36e6; extraction in its own session; guides on every net; margin 12 ps),repair stage complete (5_route.odb),80051 (placed with 371 hold buffers),,,0.22,+27.5 (SS; flow extraction after repair),0,+11.5 (FF; flow extraction after repair),,0 (router),route_repair.rst
+route_repair_base_20155ed,22234ba (base layout of the release build of 20155ed; DRT-1231 retry with escapes),repair stage failed (FLW-0793 after three routes),,,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,544 router markers after the third route,route_repair.rst
+views_g1200_own_wire,22234ba (g1200 layout of the release build of 58cd843; views check of e6dc534),views written and read back,80051 (placed),,54.9,0.22,,,,,346 of 346 wrapper nets routed with 0 violations; doctored abstract without the own wire failed on 16 shapes round 7 pins,release_1_2.rst
+route_repair_base_58cd843,22234ba (base layout of the release-run clone; repair stage of 58cd843 with the whole-die route),repair stage failed (FLW-0791 after the whole-die route),,,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,544 router markers after the whole-die route,route_repair.rst
+release_1_2_g1200,22234ba (g1200; layout built from empty in the release-run clone at 20155ed and 58cd843; last steps at e6dc534),signed off (SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80051 (placed),9991.0,54.9,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+release_1_2_base,22234ba (base; release-run clone at 20155ed and 58cd843),repair stage failed (no final layout),,,,,+78.7 (SS; flow before repair),0,+7.0 (FF; flow before repair),,544 router markers in the repair stage,release_1_2.rst
+route_repair_base_control,22234ba (copy of the base 5_2_route.odb of the release-run clone; repair stage of 58cd843 without repair_timing; scratch variant base_probe),whole-die route of the stage's session (control),(no cell added),,,,+78.7 (SS; flow extraction),0,+7.0 (FF; flow extraction),,0 router markers after 7 passes (32.6 min),route_repair.rst

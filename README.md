@@ -1,5 +1,12 @@
 # Jaconet-EQ
 
+**Release: 1.1 (commit 64ad056), SIGNOFF PASS and VIEWS PASS in its release
+run, base grade only. Release 1.2 is not released: grade `g1200` gave
+SIGNOFF PASS, VIEWS PASS and a clean whole-die DRC in the release-run clone
+(figures from commit e6dc534's flow), but the base grade's repair after
+routing fails in its router, so the base grade of 1.2 has no layout
+(open items).**
+
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
 of an oscilloscope acquisition ASIC. It filters records of 8-bit samples with a
 complex response by overlap-save FFT convolution (256-point forward and inverse
@@ -8,9 +15,9 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 12-bit samples over AXI4-Stream. It is one flat ASAP7 block with nine SRAM
 macros, built in two speed grades: 1.067 GHz (937 ps) and 1.2 GHz (833 ps).
 
-![Final layout of the base grade, coloured by unit](runs/layout.png)
+![Final layout of the base grade (release 1.1), coloured by unit](runs/layout.png)
 
-The layout of grade `g1200` is drawn in `runs/layout_g1200.png`.
+The layout of grade `g1200` (release-run clone of 1.2) is drawn in `runs/layout_g1200.png`.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -24,15 +31,19 @@ The layout of grade `g1200` is drawn in `runs/layout_g1200.png`.
 
 ## Status
 
-**Release 1.1 is signed off (commit 64ad056) and remains the release.
-Release 1.2 is not released.** Grade `g1200` (1,200 MHz) was built from
-the committed files in a development build of commit e1d36e6 with the
-repair stage's final guide setting (`runs/grade_1200.rst`) and gave SIGNOFF
-PASS with `--record`; its own checks and the whole-die DRC passed, but its
-views check failed (open items). The base grade of release 1.2 has no
-layout yet: in its development build the repair stage stopped at its
-detailed route (open items). No release run in a fresh clone has been made
-for release 1.2.
+Release 1.1 (commit 64ad056) is signed off and remains the release; it has
+the base grade only. For release 1.2 a run was made in a fresh clone with
+an empty `build/` and HOME (`runs/release_1_2.rst`). Its layouts were
+built from empty in that clone, first at commit 20155ed and, after a change
+to the repair stage, from the repair stage on at 58cd843; the last steps
+of grade `g1200` ran at e6dc534, whose flow files equal 58cd843's. Grade
+`g1200` passed everything that release 1.2 asks of it. The base grade did
+not: its timing repair after routing ends with 544 router markers, both
+when it routes only the changed nets and when it routes the whole die
+again (`runs/route_repair.rst`, trials 9 and 10), so `make signoff` fails
+before the final stage and no base layout of 1.2 exists. A control
+without the repair routed the same layout clean in the same session, so
+the markers come with the 400 new cells; the cause is not found.
 
 The block comes in two speed grades on the same 213.84 x 106.92 um outline,
 from the same RTL and the same synthesized netlist:
@@ -52,9 +63,9 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-| Figure | Specification | `g1200`, development build | Release 1.1 (base, release run) | Run |
+| Figure | Specification | `g1200`, release-run clone of 1.2 | Release 1.1 (base, release run) | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; record wrote the grade's figures) | SIGNOFF PASS | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `record` 18 of 18, `lock` 3 of 3); `--release`: SIGNOFF PASS (668 s) | SIGNOFF PASS | sign-off |
 | Setup slack, `func`, SS / TT / FF | met | +27.5 / +147.2 / +199.1 ps at 833 ps | +71.1 / +199.0 / +250.8 ps at 937 ps | sign-off |
 | Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +21.9 / +15.7 / +11.5 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
 | Hold cells | reported | 1,256 after the tree, 40 at global route, 371 after routing | 1,323, 84, none | flow log |
@@ -66,8 +77,18 @@ timing across a hierarchy of layouts does not apply.
 | Wire length | reported | 265,599 um, 0 router violations | 265,789 um | sign-off |
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | sign-off (bench) |
 | Own checks | pass | floorplan, SLVT, scan shift, reset, latency at 128 and 512 passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules | 0 outside stock rules (1.1 GDS, `runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS FAIL: no access point for `rst_n` in the wrapper route | VIEWS PASS | `make views-g1200` |
+| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules, 66 of 66 windows (3,100 s) | 0 outside stock rules (1.1 GDS, `runs/drc_whole_die.rst`) | `make drc` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (408 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS | `make views-g1200` |
+
+Base grade of 1.2, in the same clone: the flow reached detailed route
+with 1,311 hold cells after the tree and 79 at global route, and routed
+with 0 violations in 36.6 min. Before the repair, the repair stage read
+setup +78.7 ps at SS and hold +7.0 ps at FF (flow extraction, which
+equals sign-off's on release 1.1's layout); it added 400 hold buffers,
+and its route failed (open items). None of the base targets of release
+1.2 (SIGNOFF PASS with placed cells at most 82,000, setup at SS at least
++60 ps, cell power below 36.8 mW; hold at FF at least +10 ps; whole-die
+DRC; VIEWS PASS) was measured.
 
 ## Release 1.1
 
@@ -140,7 +161,8 @@ to its constraints and floorplan (`signoff run --early` with the grade's
 configuration, which includes `lock`, and `scripts/check_floorplan.py`).
 `.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
 before the second grade was added, it passed in 620 s with the default
-thread counts. Its time with the second grade has not been measured.
+thread counts. With the second grade, CI's own run of commit 20155ed passed
+in 914 s; that time was not measured on this machine.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of the final layout
@@ -177,12 +199,14 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Release run of 1.2 | Not made. Both grades must be built in a fresh clone with `make signoff`, `make signoff-g1200`, `make views`, `make views-g1200`, `make drc` for each grade and `signoff run ... --release` for each configuration |
-| Base grade of 1.2 | Its development build stopped in the repair stage: the router reported `DRT-1231` (no access point) on `u_stream_in/pin_data[74]$_DFF_P_/SI`, and the stage's retry looked the instance up without the router's escapes and failed. The retry now keeps the escapes; this has not been run. Before repair, the flow read setup +78.7 ps at SS and hold +7.0 ps at FF |
-| `g1200` views | The views check's wrapper route stops with `DRT-0073` on `rst_n`. In this layout `rst_n`'s own wire leaves the pin, jogs on M4 and returns on M5 0.1 um beside the pin, and the abstract covers that jog as an obstruction. The cause of the missing access point is not settled |
-| CI time | Not measured with the second grade; 620 s on a fresh clone of 855fbbd before it |
+| Base grade of 1.2 | No layout. The repair stage's route ends with 544 router markers (483 metal spacing, 49 shorts, 12 end-of-line), mostly between the gated clocks' root nets and the rails on M1 and M2 beside the clock gates, both when it routes the changed nets (after two `DRT-1231` stops) and when it routes the whole die from the kept guides; the first detailed route of the same layout ended clean. Cause not found; a control without the repair routed the same layout clean in the same session, so the markers come with the 400 new cells (`runs/route_repair.rst`, trials 8 to 10 and the control). Every base target of 1.2 is unmeasured; `make signoff` of the base grade fails in the repair stage |
+| Release 1.2 | Not released, since the base grade has no layout. The `g1200` part of the release run passed; its layout stages ran at 20155ed and 58cd843 in one clone and its last steps at e6dc534 (`runs/release_1_2.rst`), so no single uninterrupted `make signoff` from an empty build of one commit has run |
+| Repair stage's time | Each route of the repair visits the whole die: about 32 min in `g1200`, and in the base grade two stopped routes and a whole-die route, 88 min in all, before it failed |
+| Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
+| Record figures | `runs/signoff.csv` holds the `g1200` figures (written with `--record` on the development build, matched 18 of 18 by the release-run clone) and release 1.1's base figures, since the base grade of 1.2 has no layout |
+| CI time | CI passed in 914 s on commit 20155ed (its own report); not measured here since |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
-| DRC coverage | The flow's deck ran on the whole GDS of release 1.1 and of the `g1200` development build, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
+| DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of the `g1200` layout of the release-run clone, with no marker outside the stock rules; it has not run on a base layout of 1.2, which does not exist. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
