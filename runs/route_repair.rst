@@ -250,6 +250,25 @@ keep the repair's new cells off the sites next to clock-tree cells
        Completing 100% with 0 violations.
    [INFO DRT-0267] cpu time = 03:26:24, elapsed time = 00:32:33, memory = 23471.24 (MB), peak = 25980.41 (MB)
 
+Two checks of that guess, on scratch copies of the same base
+``5_2_route.odb``:
+
+* The 400 new cells, placed by the stage as in trial 10, against the 544
+  markers of trial 10: the median distance from a marker to the nearest
+  new cell is 3.5 um (6.1 um for 544 random points on the die); 56
+  markers touch a new cell and 169 lie within 2 um of one (73 random
+  points). The markers lean towards the new cells but most are not beside
+  one.
+* Trial 11: the stage with the 136 clock-tree cells (clock gates, and the
+  cells that drive a net with a non-default rule) padded by one site on
+  each side during its ``detailed_placement``. The placement moved 0.1 um
+  in all against trial 10 (153.5 against 153.4 um of displacement), the
+  first two passes of the route read 475 and 272 markers as in trial 10,
+  and the router stopped on the same ``DRT-1231`` pin. The trial was
+  stopped there. Padding the locked clock-tree cells barely moves the new
+  cells, so it neither confirms nor rules out the guess.
+
+
 Summary of trials 1 to 3 on the release 1.1 layout
 --------------------------------------------------
 

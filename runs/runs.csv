@@ -38,3 +38,4 @@ route_repair_base_58cd843,22234ba (base layout of the release-run clone; repair 
 release_1_2_g1200,22234ba (g1200; layout built from empty in the release-run clone at 20155ed and 58cd843; last steps at e6dc534),signed off (SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80051 (placed),9991.0,54.9,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
 release_1_2_base,22234ba (base; release-run clone at 20155ed and 58cd843),repair stage failed (no final layout),,,,,+78.7 (SS; flow before repair),0,+7.0 (FF; flow before repair),,544 router markers in the repair stage,release_1_2.rst
 route_repair_base_control,22234ba (copy of the base 5_2_route.odb of the release-run clone; repair stage of 58cd843 without repair_timing; scratch variant base_probe),whole-die route of the stage's session (control),(no cell added),,,,+78.7 (SS; flow extraction),0,+7.0 (FF; flow extraction),,0 router markers after 7 passes (32.6 min),route_repair.rst
+route_repair_base_padding,22234ba (copy of the base 5_2_route.odb; repair stage of 58cd843 with 136 clock-tree cells padded by one site in its placement; scratch variant base_probe2),detailed route of the repair (stopped at the first DRT-1231),,,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,475 and 272 markers after the first two passes (as trial 10),route_repair.rst

@@ -199,7 +199,7 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Base grade of 1.2 | No layout. The repair stage's route ends with 544 router markers (483 metal spacing, 49 shorts, 12 end-of-line), mostly between the gated clocks' root nets and the rails on M1 and M2 beside the clock gates, both when it routes the changed nets (after two `DRT-1231` stops) and when it routes the whole die from the kept guides; the first detailed route of the same layout ended clean. Cause not found; a control without the repair routed the same layout clean in the same session, so the markers come with the 400 new cells (`runs/route_repair.rst`, trials 8 to 10 and the control). Every base target of 1.2 is unmeasured; `make signoff` of the base grade fails in the repair stage |
+| Base grade of 1.2 | No layout. The repair stage's route ends with 544 router markers (483 metal spacing, 49 shorts, 12 end-of-line), mostly between the gated clocks' root nets and the rails on M1 and M2 beside the clock gates, both when it routes the changed nets (after two `DRT-1231` stops) and when it routes the whole die from the kept guides; the first detailed route of the same layout ended clean. Cause not found; a control without the repair routed the same layout clean in the same session, so the markers come with the 400 new cells (`runs/route_repair.rst`, trials 8 to 11 and the control; padding the clock-tree cells in the repair's placement changed nothing). Every base target of 1.2 is unmeasured; `make signoff` of the base grade fails in the repair stage |
 | Release 1.2 | Not released, since the base grade has no layout. The `g1200` part of the release run passed; its layout stages ran at 20155ed and 58cd843 in one clone and its last steps at e6dc534 (`runs/release_1_2.rst`), so no single uninterrupted `make signoff` from an empty build of one commit has run |
 | Repair stage's time | Each route of the repair visits the whole die: about 32 min in `g1200`, and in the base grade two stopped routes and a whole-die route, 88 min in all, before it failed |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
