@@ -1,4 +1,10 @@
-# Timing repair on the routed layout
+# Timing repair on the routed layout: repair and placement
+
+# The stage runs in three sessions. This one repairs setup and hold on
+# extracted parasitics, places the new cells, removes the wires of the nets
+# that changed and writes 5_3_placed.odb. flow/route_repair_route.tcl then
+# routes in a session of its own, and flow/route_repair_finish.tcl times
+# the routed layout again and adds the fillers.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -14,56 +20,11 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Extract and annotate both corners
-# Sign-off extracts with the same rules and the same via resistances that
-# setRC.tcl gives the cut layers, and reads that one SPEF at every corner.
+source flow/route_repair_common.tcl
 set spef $results/5_3_repair.spef
-proc annotate {database spef} {
-  set ::env(EXTRACT_DB) $database
-  set ::env(EXTRACT_SPEF) $spef
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract_spef.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
 annotate $results/5_2_route.odb $spef
+time_routed $spef
 
-# Time with the built tree and the grade's constraints
-# Read the SPEF again after the SDC, because the SDC's clock arrivals fix
-# each net's reduced model before set_load reaches it.
-set ::clock_tree_built 1
-source $::env(JACONET_SDC)
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-
-# Report worst setup and hold at each corner, in the functional mode too
-# The mode file leaves scan_en under case analysis, which the flow's own
-# constraints take off again. The shift mode is left to sign-off, because
-# with the clock gates' SE held at 1 OpenSTA stops their clocks and leaves
-# the gated registers untimed.
-proc worst_slack {side corner} {
-  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-  if { [llength $ends] == 0 } {
-    return "none"
-  }
-  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
-}
-proc report_slacks {label} {
-  foreach mode {flow func} {
-    if { $mode ne "flow" } {
-      source $::env(CONSTRAINTS_DIR)/$mode.sdc
-      set_propagated_clock [all_clocks]
-    }
-    foreach corner {slow fast} {
-      puts "route_repair: $label $mode $corner setup [worst_slack max $corner] hold [worst_slack min $corner] ps"
-    }
-  }
-  unset_case_analysis [get_ports scan_en]
-  source $::env(JACONET_SDC)
-  set_propagated_clock [all_clocks]
-}
 report_slacks before
 report_tns -max -digits 1
 report_checks -path_delay min -corner fast -format end -digits 1 -group_path_count 10
@@ -165,113 +126,14 @@ if { $unguided > 0 } {
   utl::error FLW 794 "route_repair: $unguided nets to route have no global route"
 }
 
-# Route the changed nets
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# next to a new cell. That net's wires are removed too and the router runs
-# again. In the base grade's first build of this stage it then stopped on
-# another pin, and on the third try it kept 544 violations between clock
-# nets and the rails through all its passes. So when the second try does
-# not end clean, every signal wire is removed and the whole die is routed
-# from the kept guides, as a fresh detailed route does.
-proc route_violations { report } {
-  if { ![file exists $report] } {
-    return 0
-  }
-  set drc_file [open $report]
-  set count [regexp -all {violation type} [read $drc_file]]
-  close $drc_file
-  return $count
-}
-set route_start [clock seconds]
-set route_log $reports/5_3_repair_route.log
-set route_drc $reports/5_3_repair_drc.rpt
-set route_args [list -output_drc $route_drc -verbose 1]
-set route_mode changed
-set violations 0
-if { [llength $rerouted] > 0 } {
-  for {set attempt 1} {1} {incr attempt} {
-    file delete -force $route_drc
-    set stopped [catch { tee -file $route_log [list detailed_route {*}$route_args] } message]
-    set violations [expr { $stopped ? -1 : [route_violations $route_drc] }]
-    if { $violations == 0 } {
-      break
-    }
-    set tried $reports/5_3_repair_route_$attempt.log
-    file copy -force $route_log $tried
-    if { $route_mode eq "whole" } {
-      utl::error FLW 791 "route_repair: whole-die route did not end clean ([expr { $stopped ? $message : "$violations violations" }]), see $tried"
-    }
-    set stranded {}
-    if { $stopped } {
-      set route_text [read [set route_file [open $route_log]]]
-      close $route_file
-      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_text] {
-        # Keep the router's escapes, which the database's names carry too
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-        if { $inst ne "NULL" } {
-          set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
-          set net [$iterm getNet]
-        } else {
-          set net [[$block findBTerm $pin] getNet]
-        }
-        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-          lappend stranded [$net getName]
-        }
-      }
-    }
-    if { $attempt == 1 && [llength $stranded] > 0 } {
-      puts "route_repair: DRT-1231 on [join $stranded {, }], their wires removed, routing again"
-      lappend rerouted {*}$stranded
-      continue
-    }
-    set cleared 0
-    foreach net [$block getNets] {
-      if { [$net isSpecial] } {
-        continue
-      }
-      if { [$net getWire] ne "NULL" } {
-        if { [llength [$net getGuides]] == 0 } {
-          utl::error FLW 795 "route_repair: net [$net getName] has no guide for the whole-die route"
-        }
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    set route_mode whole
-    puts "route_repair: try $attempt ended with [expr { $stopped ? $message : "$violations violations" }]; wires of all $cleared signal nets removed, routing the whole die from the guides"
-  }
-}
-set route_minutes [expr { ([clock seconds] - $route_start) / 60.0 }]
-if { ![design_is_routed] } {
-  utl::error FLW 792 "route_repair: nets left unrouted"
-}
-if { $violations != 0 } {
-  utl::error FLW 793 "route_repair: routing violations, see $route_drc"
-}
-check_antennas -report_file $reports/5_3_repair_antennas.log
-if { $route_mode eq "whole" } {
-  puts [format "route_repair: whole die routed again in %.1f min, 0 violations" $route_minutes]
-} else {
-  puts [format "route_repair: %d nets routed again in %.1f min, 0 violations" [llength [lsort -unique $rerouted]] $route_minutes]
-}
-orfs_write_db $results/5_3_repair.odb
-
-# Time again on new parasitics
-annotate $results/5_3_repair.odb $spef
-source $::env(JACONET_SDC)
-set_propagated_clock [all_clocks]
-report_slacks after
-report_tns -max -digits 1
-report_checks -path_delay min -corner fast -format end -digits 1 -group_path_count 10
-report_checks -path_delay min -corner fast -format end -digits 1 -group_path_count 100000 > $reports/5_3_repair_hold_after.txt
-
-# Fill the rows and write what the final stage reads
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $results/5_route.odb
-file copy -force $results/5_1_grt.sdc $results/5_route.sdc
-puts [format "route_repair: %d cells added, %s routed again, %.1f min in all" $added \
-  [expr { $route_mode eq "whole" ? "the whole die" : "[llength [lsort -unique $rerouted]] nets" }] \
+# Hand the placed database to the route's session
+# A detailed route that follows another one in the same session does not
+# start from a clean router: in the base grade, a whole-die route that
+# followed two stopped ones kept 544 violations through all its passes,
+# while the same whole-die route as a session's first ended clean.
+orfs_write_db $results/5_3_placed.odb
+set listing [open $results/5_3_rerouted.txt w]
+puts $listing [join [lsort -unique $rerouted] \n]
+close $listing
+puts [format "route_repair: %d cells added, %d nets to route, %.1f min" $added [llength [lsort -unique $rerouted]] \
   [expr { ([clock seconds] - $start_time) / 60.0 }]]
