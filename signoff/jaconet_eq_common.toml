@@ -62,3 +62,11 @@ model = ["sim/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/macros/fakeram7_64x28.sv"]
+
+# Hold at FF after the timing repair on the routed layout, in both modes
+# (every mode's hold is in this figure): flat chip timing has read hold
+# inside an ASAP7 block 4 to 6 ps worse than the block alone, so each grade
+# keeps at least 10 ps (specification, Timing repair after routing)
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
