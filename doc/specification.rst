@@ -830,10 +830,12 @@ Timing repair after routing
 
 Both grades repair setup and then hold once more on the routed layout,
 timed on parasitics extracted at both corners. Only the nets that the
-repair touched are routed again. If the router stops on a pin without an
-access point, the wires of that pin's net are removed and the route runs
-again; if that route does not end clean either, every signal wire is
-removed and the whole die is routed again from the kept global route.
+repair touched are routed again, in a session of the router's own. If
+that route fails (the router can stop on a pin without an access point),
+a new session removes every signal wire and routes the whole die again
+from the kept global route. A second route in the session of a failed
+one is not used: it kept router violations that the same route in a new
+session cleared.
 
 Hold at FF must be at least +10 ps in both modes at sign-off, because flat
 chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the

@@ -268,6 +268,116 @@ Two checks of that guess, on scratch copies of the same base
   stopped there. Padding the locked clock-tree cells barely moves the new
   cells, so it neither confirms nor rules out the guess.
 
+* Guides: a session of the stage (repair as in trial 10, route left out)
+  noted every net's guides before the repair and compared them after
+  ``global_route -end_incremental``. No net outside the 800 changed ones
+  had new guides, and none of the 137 nets with a non-default rule was
+  among the changed ones, so the incremental global route did not move
+  the clock nets.
+* Pin access: three sessions ran ``pin_access`` on the base
+  ``5_2_route.odb`` alone, with the 400 new cells created at trial 10's
+  places, and with them padded by one site. The preferred access points
+  of all 261,822 connected pins were the same in the three.
+* Trial 12: the stage's session of 58cd843 with repair and placement as
+  in trial 10, and then, as the session's first and only detailed route,
+  every signal wire removed and the whole die routed from the kept guides
+  (``-droute_end_iter 8``). It went 5,939, 483, 201, 2 and 0 markers and
+  ended clean after five passes. Trial 10's whole-die route had the same
+  cells, nets and guides and kept 544 markers; it differed only in
+  following two stopped routes in the same session.
+
+So the 544 markers come from the router's state after a stopped route in
+the same session, not from the new cells: the control routed clean because
+it was the session's first route. The stage now runs in three sessions
+(``flow/route_repair.tcl`` repairs, places and writes ``5_3_placed.odb``;
+``flow/route_repair_route.tcl`` routes; ``flow/route_repair_finish.tcl``
+times the routed layout and adds the fillers). The route first takes the
+changed nets; if that session fails for any reason, ``make`` runs a new
+session that routes the whole die from the kept guides. The retry that
+removed the wires of the nets that ``DRT-1231`` names is gone, since in
+the base grade it stopped on another pin each time it ran. Why the first
+route of the changed nets stops on ``DRT-1231`` in the base grade is not
+known.
+
+.. code-block:: text
+
+   probe: wires of 79256 nets removed, whole-die route, 8 passes
+       Completing 100% with 5939 violations.
+       Completing 100% with 483 violations.
+       Completing 100% with 201 violations.
+       Completing 100% with 2 violations.
+       Completing 100% with 0 violations.
+
+
+13. The release build of cd3b4ed (three sessions), both grades, from the
+    repair stage on, in the release-run clone. Base: 400 hold buffers and
+    800 nets as before; the route of the changed nets stopped after 21 min
+    on the same ``DRT-1231`` pin (272 markers at the time), and the new
+    session's whole-die route went 5,939, 483, 201, 2 and 0 markers and
+    ended clean in 29.0 min (peak 23.0 GB). ``g1200``: 371 cells, 740 nets
+    routed again in 24.2 min (388, 282, 281, 0 markers), as in its
+    earlier builds.
+
+.. code-block:: text
+
+   route_repair: before func fast setup 245.7 hold 7.0 ps
+   route_repair: 400 cells added, 800 nets to route, 2.7 min
+   [ERROR DRT-1231] Pin u_stream_in/pin_data\[74\]$_DFF_P_/SI does not have access point
+   flow: route of the changed nets failed, routing the whole die in a new session
+   route_repair: whole die routed again in 29.0 min, 0 violations
+   route_repair: after func slow setup 79.9 hold 19.9 ps
+   route_repair: after func fast setup 244.9 hold 9.5 ps
+
+The base grade's hold at FF came out at +9.5 ps, under the 12 ps that the
+repair sized on the first route's wires and under the +10 ps target:
+the whole-die route changed every wire, and the worst endpoint after it,
+``u_fft_inverse/stages[7].butterfly_stage/out_real[9]`` into a memory's
+``wdata_in[9]``, was not among the 400 repaired. Sign-off read the same
++9.49 ps in both modes. The target is listed as pending. A second round
+of the stage on the whole-die layout would repair it only if its route of
+the changed nets ends clean; otherwise its own whole-die route moves the
+wires again. Finding why the route of the changed nets stops on
+``DRT-1231`` in the base grade is the next step.
+
+Repair stage, before and after (release-run clone, cd3b4ed)
+-----------------------------------------------------------
+
+Flow extraction and timing of the stage; sign-off's figures of the final
+layouts are in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, before
+     - Base, after
+     - ``g1200``, before
+     - ``g1200``, after
+   * - Setup at SS / FF, ``func`` and flow constraints
+     - +78.7 / +245.7 ps
+     - +79.9 / +244.9 ps
+     - +27.4 / +198.4 ps
+     - +27.5 / +198.8 ps
+   * - Hold at SS / FF, ``func`` and flow constraints
+     - +19.2 / +7.0 ps
+     - +19.9 / +9.5 ps
+     - +22.9 / +7.2 ps
+     - +22.2 / +11.5 ps
+   * - Cells added
+     -
+     - 400 hold buffers
+     -
+     - 371 hold buffers
+   * - Nets routed again
+     -
+     - 800, then the whole die (79,256 signal nets)
+     -
+     - 740
+   * - Route time
+     -
+     - 21 min stopped, then 29.0 min whole die
+     -
+     - 24.2 min
 
 Summary of trials 1 to 3 on the release 1.1 layout
 --------------------------------------------------
@@ -307,5 +417,6 @@ Summary of trials 1 to 3 on the release 1.1 layout
 Trials 1 to 3 did not reach the final stage. The stage has since run to
 sign-off in grade ``g1200`` (trial 7 and the release build, where
 sign-off read hold +11.5 ps at FF, so the 2 ps allowance held with 1.5 ps
-to spare). In the base grade it has not produced a layout (trials 8 to
-10); until it does, ``make signoff`` of the base grade stops in this stage.
+to spare). In the base grade trials 8 to 11 produced no layout; trial 12 found the
+cause, and the release build of the three-session stage is recorded in
+the release run's record.
