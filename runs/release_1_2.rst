@@ -1,25 +1,29 @@
 Release run of 1.2
 ==================
 
-Release 1.2 would add grade ``g1200`` (1,200 MHz, 833 ps) beside the base
-grade (1,067 MHz), a timing repair on the routed layout in both grades,
-and the flow's DRC deck on the whole die. Its release run was made, and
-release 1.2 is **not released**: grade ``g1200`` passed every step, but the
-base grade's repair stage failed in its router, so the base grade has no
-layout, no sign-off and no views. Release 1.1 (64ad056) remains the
-release.
+Release 1.2 adds grade ``g1200`` (1,200 MHz, 833 ps) beside the base grade
+(1,067 MHz), a timing repair on the routed layout in both grades, and the
+flow's DRC deck on the whole die. The release commit is 3448272. Verdicts
+of its release run:
 
-The run was made in a fresh clone placed where ``lock`` finds the locked
+* ``g1200``: SIGNOFF PASS, VIEWS PASS, whole-die DRC clean (0 markers outside the stock rules); every
+  target met.
+* Base: SIGNOFF OPEN (every check passes; the goal of hold at least
+  +10 ps is pending at +9.5 ps), and SIGNOFF FAIL under ``--release``,
+  which admits nothing pending; VIEWS PASS, whole-die DRC
+  clean (0 markers outside the stock rules).
+
+The run was made in one fresh clone placed where ``lock`` finds the locked
 files, with an empty ``build/`` (a link to an empty folder under
-``/var/cache``) and an empty HOME, at the default thread counts (flow 8,
-reports 4) on this machine (15 cores, 47 GB). Both grades were built side
-by side; their detailed routes and repair routes took turns through the
-route lock.
+``/var/cache``) and an empty HOME for each command, at the default thread
+counts (flow 8, reports 4) on this machine (15 cores, 47 GB). Both grades
+were built side by side; their detailed routes and repair routes took
+turns through the route lock. Times are UTC on 2026-12-24.
 
 How the run went
 ----------------
 
-Times are UTC on 2026-12-24.
+Steps 1 to 6 are the earlier attempts, which did not give a base layout.
 
 1. 03:05, commit 20155ed: ``make signoff`` and, a minute later, ``make
    signoff-g1200``. Both grades went through synthesis, placement, clock
@@ -49,12 +53,100 @@ Times are UTC on 2026-12-24.
    e6dc534, ``make signoff-g1200``, ``make views-g1200`` and ``signoff run
    signoff/jaconet_eq_g1200.toml -D variant=g1200 --release`` ran one
    after the other. ``make signoff-g1200`` reran no flow stage.
+7. Commit cd3b4ed split the repair stage into three sessions (repair,
+   route, finish) and routes the whole die in a new session when the route
+   of the changed nets fails (``runs/route_repair.rst``, trials 12 and 13).
+   The clone was moved to it at 12:22 and ``make signoff`` and, three
+   minutes later, ``make signoff-g1200`` ran. Every stage before the repair
+   was up to date by its content stamp; the repair stage and all after it
+   ran at cd3b4ed. Base: the route of the changed nets stopped on
+   ``DRT-1231`` after 21 min, the whole-die route in a new session ended
+   clean in 29.0 min, and ``make signoff`` passed (5,577 s). ``g1200``: 740
+   nets routed again in 24.2 min, ``make signoff-g1200`` passed (3,591 s).
+8. Commit d2a7e70 added the goal of hold at least +10 ps to both
+   configurations and listed the base grade's miss in ``signoff/pending``.
+   At 14:32, at cd3b4ed, ``make drc`` of both grades started side by side.
+   At 14:33, at d2a7e70, ``signoff run signoff/jaconet_eq.toml --record``
+   wrote the base grade's figures (831 s, SIGNOFF OPEN on the hold goal);
+   they were committed as 3448272, which changes no flow input.
+9. At 14:52, at 3448272, for each grade side by side: ``make signoff``,
+   ``make views`` and ``signoff run ... --release``, one after the other.
+   No flow stage ran again.
+10. The base ``make signoff`` failed after 712 s: the kernel's
+    out-of-memory killer ended its ``signoff run`` while both grades'
+    sign-off runs and both whole-die DRCs ran at once (exit 2; every own
+    check had passed). The base chain was stopped at 15:12 and restarted
+    with one heavy run at a time: ``make views`` at once (light), then
+    ``make signoff`` and ``signoff run ... --release`` after ``g1200``'s
+    ``--release``.
 
-So the ``g1200`` layout was built from empty in one clone by flow files
-that are the same at 58cd843 and e6dc534, and equal 20155ed's up to the
-repair stage. No single uninterrupted ``make signoff-g1200`` from an empty
-build of one commit has run. The commit that adds this record changes
-only records and documents.
+So each layout was built from empty in this clone, synthesis to detailed
+route at 20155ed and the repair stage on at cd3b4ed, whose flow files
+equal 3448272's. No single uninterrupted ``make signoff`` from an empty
+build of one commit has run. The commit that adds this record changes only
+records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (commit)
+     - Exit
+     - Time
+     - Result
+   * - ``make signoff`` (cd3b4ed, from the repair stage)
+     - 0
+     - 5,577 s
+     - SIGNOFF PASS, 29 passed, own checks passed (before the hold goal
+       was added)
+   * - ``make signoff-g1200`` (cd3b4ed, from the repair stage)
+     - 0
+     - 3,591 s
+     - SIGNOFF PASS, 29 passed, own checks passed
+   * - ``make drc`` (cd3b4ed)
+     - 0
+     - 3,244 s
+     - DRC PASS: 0 markers outside the stock rules, 219,883 stock markers in 15 rules, 66 of 66 windows (``runs/drc_whole_die_1_2_base.txt``)
+   * - ``make drc SIGNOFF_VARIANT=g1200`` (cd3b4ed)
+     - 0
+     - 3,214 s
+     - DRC PASS: 0 markers outside the stock rules, 219,929 stock markers in 15 rules, 66 of 66 windows (``runs/drc_whole_die_1_2_g1200.txt``)
+   * - ``signoff run signoff/jaconet_eq.toml --record`` (d2a7e70)
+     - 0
+     - 831 s
+     - SIGNOFF OPEN: 27 passed; open: goals (hold); 17 figures written
+   * - ``make signoff`` (3448272), first try
+     - 2
+     - 712 s
+     - Own checks passed; its ``signoff run`` was killed by the kernel's
+       out-of-memory killer (step 10)
+   * - ``make signoff`` (3448272)
+     - 0
+     - 972 s
+     - SIGNOFF OPEN: 28 passed; open: goals (``hold_slack_ns`` 0.00949 ns, at least 0.010, pending); not applicable: frozen, antenna, rebuilt, levels, faults; ``lock`` 3 of 3, ``record`` 19 of 19; own checks passed (floorplan and pins, SLVT 180 of 80,110 cells, 0.22%, scan shift, reset, latency 387 and 1,357 cycles) (``runs/signoff_release_1_2_base_excerpt.txt``)
+   * - ``make signoff-g1200`` (3448272)
+     - 0
+     - 1,607 s
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; ``lock`` 3 of 3, ``record`` 18 of 18; own checks passed (floorplan and pins, SLVT 0.22%, scan shift of 8 chains with the ``scan_en`` change failing as it must, reset, latency 387 and 1,357 cycles) (``runs/signoff_release_1_2_g1200_excerpt.txt``)
+   * - ``make views`` (3448272)
+     - 0
+     - 444 s
+     - VIEWS PASS (``runs/views_check_release_1_2_base.txt``); run after the first base chain was stopped (step 10)
+   * - ``make views-g1200`` (3448272)
+     - 0
+     - 438 s
+     - VIEWS PASS (``runs/views_check_release_1_2_g1200.txt``)
+   * - ``signoff run signoff/jaconet_eq.toml -D variant=base --release``
+       (3448272)
+     - 1
+     - 637 s
+     - SIGNOFF FAIL: 28 passed; failed: goals (``hold_slack_ns`` 0.00949 ns, at least 0.010; pending, which ``--release`` does not admit)
+   * - ``signoff run signoff/jaconet_eq_g1200.toml -D variant=g1200
+       --release`` (3448272)
+     - 0
+     - 644 s
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults; nothing open
+
+Earlier attempts (steps 1 to 6):
 
 .. list-table::
    :header-rows: 1
@@ -119,63 +211,66 @@ Targets
    :header-rows: 1
 
    * - Target
-     - Measured
+     - Measured (release run, 3448272)
      - Met
    * - ``g1200``: SIGNOFF PASS at every corner in both modes
-     - SIGNOFF PASS; setup +27.5 / +147.2 / +199.1 ps at SS / TT / FF,
-       shift-mode setup +7.70 ns at SS
+     - SIGNOFF PASS; setup +27.5 / +147.2 / +199.1 ps at SS / TT / FF
      - yes
    * - ``g1200``: own checks (floorplan and pins, SLVT at most 32%, scan
        shift, reset, latency at 128 and 512)
-     - all passed; SLVT 179 of 80,060 cells, 0.22%
+     - all passed; SLVT 179 of 80,060 cells, 0.22%; latency 387 and 1,357
+       cycles
      - yes
-   * - ``g1200``: hold at FF at least +10 ps
+   * - ``g1200``: hold at FF at least +10 ps, both modes
      - +11.5 ps in ``func`` and ``shift`` (+21.9 / +15.7 at SS / TT)
      - yes
    * - ``g1200``: cells, utilization, power reported
      - 80,051 placed cells, 54.9%; 114.8 mW at TT on the workload, of which
        memories 75.2 mW (estimate) and standard cells 39.6 mW
      - reported
-   * - ``g1200``: whole-die DRC, no marker beyond stock rules
-     - 0 markers outside the 15 stock rules
-     - yes
-   * - ``g1200``: VIEWS PASS
-     - VIEWS PASS at e6dc534
-     - yes
    * - Base: SIGNOFF PASS with its goals (placed cells at most 82,000,
        setup at SS at least +60 ps, cell power below 36.8 mW)
-     - not measured: no layout (repair stage fails)
-     - no
-   * - Base: hold at FF at least +10 ps
-     - not measured; +7.0 ps in the repair stage's timing before the repair
-     - no
-   * - Base: whole-die DRC and VIEWS PASS
-     - not measured: no layout
-     - no
+     - every check passes; 80,101 placed cells; setup +79.9 / +188.0 /
+       +245.8 ps at SS / TT / FF; standard cells 35.3 mW (102.0 mW in all,
+       memories 66.8 mW estimate); own checks passed (SLVT 180 cells,
+       0.22%; latency 387 and 1,357 cycles); verdict SIGNOFF OPEN, and
+       SIGNOFF FAIL under ``--release``, on the hold goal below
+     - these three goals yes; SIGNOFF PASS no
+   * - Base: hold at FF at least +10 ps, both modes
+     - +9.5 ps in ``func`` and ``shift`` (+20.2 / +16.1 at SS / TT);
+       pending, so the verdict is SIGNOFF OPEN
+     - no (pending)
+   * - Both: whole-die DRC, no marker beyond stock rules
+     - clean (0 markers outside the stock rules) (``g1200``); clean (0 markers outside the stock rules) (base)
+     - yes
+   * - Both: VIEWS PASS
+     - VIEWS PASS (``g1200``); PASS (base)
+     - yes
 
-Figures of the ``g1200`` layout
--------------------------------
+The base hold miss: the repair stage sized hold to +12 ps on the first
+route's wires (400 hold buffers), its route of the changed nets stopped on
+``DRT-1231``, and the whole-die route in a new session moved every wire.
+The worst endpoint after it, ``u_fft_inverse/stages[7]`` ``out_real[9]``
+into a memory's ``wdata_in[9]`` at FF, had not been among the repaired
+ones. Three attempts (20155ed, 58cd843, cd3b4ed; ``runs/route_repair.rst``)
+gave no layout, no layout, and +9.5 ps.
 
-Every figure of the sign-off report of the release-run clone equals the
-development build's of 20155ed's flow (``runs/grade_1200.rst``), figure
-for figure; ``record`` matched all 18. Flow: 1,256 hold cells after the
-tree, 40 at global route, 371 in the repair after routing (740 nets routed
-again in 32.4 min, 38.2 min for the stage), hold at FF 7.2 ps before the
-repair and 11.5 ps after it in the stage's timing. Sign-off: clock
-latency 250.4 ps, skew 64.9 ps, clock slew 33.2 ps, port skew 27.1 ps at
-SS; static drop 1.59%; wire length 265,599 um, 0 router violations;
-utilization 54.9%.
+Figures of the layouts
+----------------------
 
-.. code-block:: text
+``g1200``: every figure of the sign-off report equals the development
+build's of 20155ed's flow and the earlier release-run build's;
+``record`` matched all 18. Flow: 1,256 hold cells after the tree, 40 at
+global route, 371 in the repair after routing. Sign-off: clock latency
+250.4 ps, skew 64.9 ps, clock slew 33.2 ps, port skew 27.1 ps at SS;
+static drop 1.59%; wire length 265,599 um; utilization 54.9%.
 
-   route_repair: before func fast setup 198.4 hold 7.2 ps
-   route_repair: 371 cells added, 0 resized, 0 removed
-   route_repair: 740 nets routed again in 32.4 min, 0 violations
-   route_repair: after func slow setup 27.5 hold 22.2 ps
-   route_repair: after func fast setup 198.8 hold 11.5 ps
-   SLVT PASS: 179 of 80060 cells is 0.22%, within 32%
-   check_views: route: 346 of 346 wrapper nets routed to the copy at (43.20, 43.20) um, 0 violations
-   SIGNOFF PASS jaconet_eq_g1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+Base: 1,311 hold cells after the tree, 79 at global route, 400 in the
+repair after routing. Sign-off: clock latency 263.7 ps, skew 79.7 ps,
+clock slew 29.3 ps, port skew 30.6 ps at SS; static drop 1.41%; wire
+length 265,274 um; utilization 54.9%. Excerpt:
+``runs/signoff_release_1_2_base_excerpt.txt``; picture
+``runs/layout_base_1_2.png``.
 
 Views check, seen failing
 -------------------------
@@ -199,14 +294,3 @@ In the ``g1200`` layout ``rst_n``'s own wire returns on M5 0.072 um
 beside the pin. Covered as an obstruction and grown by 0.024 um, as up to
 58cd843, it came 0.048 um from the pin, and the wrapper route found no
 access point (``DRT-0073``).
-
-Base grade
-----------
-
-The base grade was routed with 0 violations before the repair (1,311 hold
-cells after the tree, 79 at global route). The repair stage read setup
-+78.7 ps at SS and hold +7.0 ps at FF, added 400 hold buffers and could
-not route: see ``runs/route_repair.rst``, trials 9 and 10 and the control,
-which routed the same layout clean in the same session without the repair,
-so the markers come with the 400 new cells.
-None of the base grade's targets of 1.2 was measured.

@@ -39,3 +39,11 @@ release_1_2_g1200,22234ba (g1200; layout built from empty in the release-run clo
 release_1_2_base,22234ba (base; release-run clone at 20155ed and 58cd843),repair stage failed (no final layout),,,,,+78.7 (SS; flow before repair),0,+7.0 (FF; flow before repair),,544 router markers in the repair stage,release_1_2.rst
 route_repair_base_control,22234ba (copy of the base 5_2_route.odb of the release-run clone; repair stage of 58cd843 without repair_timing; scratch variant base_probe),whole-die route of the stage's session (control),(no cell added),,,,+78.7 (SS; flow extraction),0,+7.0 (FF; flow extraction),,0 router markers after 7 passes (32.6 min),route_repair.rst
 route_repair_base_padding,22234ba (copy of the base 5_2_route.odb; repair stage of 58cd843 with 136 clock-tree cells padded by one site in its placement; scratch variant base_probe2),detailed route of the repair (stopped at the first DRT-1231),,,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,475 and 272 markers after the first two passes (as trial 10),route_repair.rst
+route_repair_base_guides,22234ba (copy of the base 5_2_route.odb; repair of 58cd843 without the route; guides of every net compared before and after the incremental global route; scratch variant base_probe4),repair and placement only (no route),(400 hold buffers),,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,0 nets outside the 800 changed ones with new guides,route_repair.rst
+route_repair_base_pin_access,22234ba (copy of the base 5_2_route.odb; pin_access alone; with the 400 new cells at trial 10's places; and padded by one site),pin access only,,,,,,,,,preferred access points of 261822 pins equal in all three,route_repair.rst
+route_repair_base_first_route,22234ba (copy of the base 5_2_route.odb; repair of 58cd843; whole-die route from the kept guides as the session's first route; scratch variant base_probe5),whole-die route of the repair (8 passes allowed),(400 hold buffers),,,,+78.7 (SS; flow extraction before repair),0,+7.0 (FF; flow extraction before repair),,0 after 5 passes (5939; 483; 201; 2; 0),route_repair.rst
+route_repair_base_cd3b4ed,22234ba (base layout of the release-run clone; three-session repair stage of cd3b4ed),repair stage complete (changed-net route stopped on DRT-1231 after 21 min; whole-die route in a new session 29.0 min),80101 (placed with 400 hold buffers),9994.2,54.9,0.22,+79.9 (SS; flow extraction after repair),0,+9.5 (FF; flow extraction after repair),,0 (router),route_repair.rst
+route_repair_g1200_cd3b4ed,22234ba (g1200 layout of the release-run clone; three-session repair stage of cd3b4ed),repair stage complete (740 nets routed again in 24.2 min),80051 (placed with 371 hold buffers),9991.0,54.9,0.22,+27.5 (SS; flow extraction after repair),0,+11.5 (FF; flow extraction after repair),,0 (router),route_repair.rst
+release_1_2_g1200_3448272,22234ba (g1200; release run: layout from empty in one clone at 20155ed up to detailed route and cd3b4ed from the repair stage; checks at 3448272),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80051 (placed),9991.0,54.9,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+release_1_2_base_3448272,22234ba (base; release run: layout from empty in one clone at 20155ed up to detailed route and cd3b4ed from the repair stage; checks at 3448272),SIGNOFF OPEN (hold goal pending at +9.5 ps); VIEWS PASS; whole-die DRC 0 markers outside stock rules,80101 (placed),9994.2,54.9,0.22,+79.9 (SS),0,+9.5 (FF; goal +10 pending),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+release_1_2_base_oom,22234ba (base; make signoff at 3448272 beside g1200's sign-off run and two whole-die DRCs),make signoff failed (signoff run killed by the out-of-memory killer after 712 s; own checks passed),80101 (placed),,,,,,,,,release_1_2.rst

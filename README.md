@@ -1,11 +1,12 @@
 # Jaconet-EQ
 
-**Release: 1.1 (commit 64ad056), SIGNOFF PASS and VIEWS PASS in its release
-run, base grade only. Release 1.2 is not released: grade `g1200` gave
-SIGNOFF PASS, VIEWS PASS and a clean whole-die DRC in the release-run clone
-(figures from commit e6dc534's flow), but the base grade's repair after
-routing fails in its router, so the base grade of 1.2 has no layout
-(open items).**
+**Release: 1.2 (commit 3448272). Grade `g1200` (1,200 MHz): SIGNOFF PASS
+and VIEWS PASS in the release run, whole-die DRC clean. Base grade
+(1,067 MHz): SIGNOFF OPEN in the release run: every check passes, and one
+goal, hold at FF of at least +10 ps, is pending at +9.5 ps (open items), so
+its `signoff run --release` reads SIGNOFF FAIL; VIEWS PASS, whole-die DRC
+clean. Releases 1.1 (64ad056) and 1.0
+(68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
 of an oscilloscope acquisition ASIC. It filters records of 8-bit samples with a
@@ -15,9 +16,9 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 12-bit samples over AXI4-Stream. It is one flat ASAP7 block with nine SRAM
 macros, built in two speed grades: 1.067 GHz (937 ps) and 1.2 GHz (833 ps).
 
-![Final layout of the base grade (release 1.1), coloured by unit](runs/layout.png)
+![Final layout of the base grade (release run of 1.2), coloured by unit](runs/layout_base_1_2.png)
 
-The layout of grade `g1200` (release-run clone of 1.2) is drawn in `runs/layout_g1200.png`.
+The layout of grade `g1200` (release run of 1.2) is drawn in `runs/layout_g1200.png`, and release 1.1's base layout in `runs/layout.png`.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -31,19 +32,25 @@ The layout of grade `g1200` (release-run clone of 1.2) is drawn in `runs/layout_
 
 ## Status
 
-Release 1.1 (commit 64ad056) is signed off and remains the release; it has
-the base grade only. For release 1.2 a run was made in a fresh clone with
-an empty `build/` and HOME (`runs/release_1_2.rst`). Its layouts were
-built from empty in that clone, first at commit 20155ed and, after a change
-to the repair stage, from the repair stage on at 58cd843; the last steps
-of grade `g1200` ran at e6dc534, whose flow files equal 58cd843's. Grade
-`g1200` passed everything that release 1.2 asks of it. The base grade did
-not: its timing repair after routing ends with 544 router markers, both
-when it routes only the changed nets and when it routes the whole die
-again (`runs/route_repair.rst`, trials 9 and 10), so `make signoff` fails
-before the final stage and no base layout of 1.2 exists. A control
-without the repair routed the same layout clean in the same session, so
-the markers come with the 400 new cells; the cause is not found.
+Release 1.2 is commit 3448272. Its release run (`runs/release_1_2.rst`)
+was made in one clone placed where `lock` finds the locked files, with an
+empty `build/` and HOME. The layouts were built from empty in that clone:
+synthesis to detailed route at commit 20155ed, and the timing repair after
+routing and all after it at cd3b4ed, whose repair stage runs its route in
+a session of its own and, when the route of the changed nets fails, routes
+the whole die in a new session (`runs/route_repair.rst`, trials 12 and 13).
+At 3448272, which changes no flow input from cd3b4ed, `make signoff` and
+`make views` of each grade and `signoff run ... --release` of each
+configuration ran in that clone, and `make drc` of each grade ran there at
+cd3b4ed; no flow stage ran again. No single uninterrupted `make signoff` from an empty
+build of one commit has run for 1.2.
+
+Grade `g1200` meets every target of release 1.2. The base grade meets all
+but one: its hold at FF is +9.5 ps against +10 ps, because its repair's
+route of the changed nets stops on `DRT-1231` and the whole die is routed
+again after the repair has sized hold on the earlier wires. That goal is in
+`signoff/pending`, so sign-off of the base grade reads SIGNOFF OPEN, and
+its `--release` run, which admits nothing pending, SIGNOFF FAIL.
 
 The block comes in two speed grades on the same 213.84 x 106.92 um outline,
 from the same RTL and the same synthesized netlist:
@@ -63,32 +70,35 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-| Figure | Specification | `g1200`, release-run clone of 1.2 | Release 1.1 (base, release run) | Run |
-|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `record` 18 of 18, `lock` 3 of 3); `--release`: SIGNOFF PASS (668 s) | SIGNOFF PASS | sign-off |
-| Setup slack, `func`, SS / TT / FF | met | +27.5 / +147.2 / +199.1 ps at 833 ps | +71.1 / +199.0 / +250.8 ps at 937 ps | sign-off |
-| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +21.9 / +15.7 / +11.5 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
-| Hold cells | reported | 1,256 after the tree, 40 at global route, 371 after routing | 1,323, 84, none | flow log |
-| Placed cells, utilization | reported (base: at most 82,000) | 80,051, 54.9% | 79,717, 54.8% | sign-off |
-| SLVT share | at most 32% | 0.22% (179 of 80,060) | 0.23% | `scripts/check_slvt.py` |
-| Power, workload at TT | reported | 114.8 mW, of which macros 75.2 (estimate), cells 39.6 | 102.1 mW, cells 35.3 | sign-off |
-| Static IR drop | at most 3% | 1.59% | 1.41% | sign-off |
-| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 64.9, port skew 27.1, slew 33.2 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
-| Wire length | reported | 265,599 um, 0 router violations | 265,789 um | sign-off |
-| Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | sign-off (bench) |
-| Own checks | pass | floorplan, SLVT, scan shift, reset, latency at 128 and 512 passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules, 66 of 66 windows (3,100 s) | 0 outside stock rules (1.1 GDS, `runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS PASS (408 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS | `make views-g1200` |
+Figures of the release run of 1.2 (layouts as above, checks at 3448272),
+beside release 1.1's:
 
-Base grade of 1.2, in the same clone: the flow reached detailed route
-with 1,311 hold cells after the tree and 79 at global route, and routed
-with 0 violations in 36.6 min. Before the repair, the repair stage read
-setup +78.7 ps at SS and hold +7.0 ps at FF (flow extraction, which
-equals sign-off's on release 1.1's layout); it added 400 hold buffers,
-and its route failed (open items). None of the base targets of release
-1.2 (SIGNOFF PASS with placed cells at most 82,000, setup at SS at least
-+60 ps, cell power below 36.8 mW; hold at FF at least +10 ps; whole-die
-DRC; VIEWS PASS) was measured.
+| Figure | Target of 1.2 | `g1200`, release 1.2 | Base, release 1.2 | Base, release 1.1 | Run |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (644 s) | SIGNOFF OPEN (28 passed; open: the hold goal, pending; `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF FAIL (637 s; under `--release` the pending hold goal counts as failed) | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.2 / +199.1 ps at 833 ps | +79.9 / +188.0 / +245.8 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +21.9 / +15.7 / +11.5 ps | +20.2 / +16.1 / **+9.5** ps (pending) | +15.7 / +12.7 / +5.0 ps | sign-off |
+| Hold cells | reported | 1,256 after the tree, 40 at global route, 371 after routing | 1,311, 79, 400 | 1,323, 84, none | flow log |
+| Placed cells, utilization | reported; base at most 82,000 | 80,051, 54.9% | 80,101, 54.9% | 79,717, 54.8% | sign-off |
+| SLVT share | at most 32% | 0.22% (179 of 80,060) | 0.22% (180) | 0.23% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported; base cells below 36.8 mW | 114.8 mW, of which macros 75.2 (estimate), cells 39.6 | 102.0 mW, macros 66.8 (estimate), cells 35.3 | 102.1 mW, cells 35.3 | sign-off |
+| Static IR drop | at most 3% | 1.59% | 1.41% | 1.41% | sign-off |
+| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 64.9, port skew 27.1, slew 33.2 ps | 263.7, 79.7, 30.6, 29.3 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
+| Wire length | reported | 265,599 um | 265,274 um | 265,789 um | sign-off |
+| Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | sign-off (bench) |
+| Own checks | pass | passed | passed | passed | `make signoff` recipe |
+| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,883 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (438 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (444 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
+
+## Rebuilding a release
+
+Release 1.2: check out commit 3448272 in a fresh clone and run `make
+signoff`, `make signoff-g1200`, `make views`, `make views-g1200` and
+`make drc` (with `SIGNOFF_VARIANT=g1200` for the grade). The two `make
+signoff` commands can share the clone, since their routes take turns
+through the route lock; but keep to one sign-off run at a time while the
+whole-die DRCs run: in the release run, two sign-off runs and two DRCs at
+once ran out of the machine's 47 GB. Releases 1.1 and 1.0 are rebuilt as below.
 
 ## Release 1.1
 
@@ -120,7 +130,7 @@ grade's final layout and read them back. They are not committed:
 `doc/integration.rst` is the chip team's guide: grades, placement, supply,
 clock, timing, reset, packets, scan, latency and the estimates. Its layout
 figures are those of release 1.1 (base grade) unless a table names
-`g1200`. The open items below hold for both grades.
+release 1.2 or `g1200`. The open items below hold for both grades.
 
 ## Layout of the repository
 
@@ -161,8 +171,8 @@ to its constraints and floorplan (`signoff run --early` with the grade's
 configuration, which includes `lock`, and `scripts/check_floorplan.py`).
 `.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
 before the second grade was added, it passed in 620 s with the default
-thread counts. With the second grade, CI's own run of commit 20155ed passed
-in 914 s; that time was not measured on this machine.
+thread counts. With the second grade, CI's own run of commit 2877b6d passed
+in 825 s; that time was not measured on this machine.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of the final layout
@@ -199,16 +209,16 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Base grade of 1.2 | No layout. The repair stage's route ends with 544 router markers (483 metal spacing, 49 shorts, 12 end-of-line), mostly between the gated clocks' root nets and the rails on M1 and M2 beside the clock gates, both when it routes the changed nets (after two `DRT-1231` stops) and when it routes the whole die from the kept guides; the first detailed route of the same layout ended clean. Cause not found; a control without the repair routed the same layout clean in the same session, so the markers come with the 400 new cells (`runs/route_repair.rst`, trials 8 to 11 and the control; padding the clock-tree cells in the repair's placement changed nothing). Every base target of 1.2 is unmeasured; `make signoff` of the base grade fails in the repair stage |
-| Release 1.2 | Not released, since the base grade has no layout. The `g1200` part of the release run passed; its layout stages ran at 20155ed and 58cd843 in one clone and its last steps at e6dc534 (`runs/release_1_2.rst`), so no single uninterrupted `make signoff` from an empty build of one commit has run |
-| Repair stage's time | Each route of the repair visits the whole die: about 32 min in `g1200`, and in the base grade two stopped routes and a whole-die route, 88 min in all, before it failed |
+| Base grade of 1.2: hold at FF | +9.5 ps in both modes (sign-off, release run), against the target of at least +10 ps; listed in `signoff/pending` (`jaconet_eq:goals:hold_slack_ns`), so the base grade reads SIGNOFF OPEN. The repair stage sizes hold to +12 ps on the first route's wires, but in the base grade its route of the changed nets stops on `DRT-1231` (`u_stream_in/pin_data[74]` scan input, beside no new cell) and the whole die is routed again, which moves every wire; the worst endpoint after it (a memory's `wdata_in[9]`) was not among the 400 repaired. Three attempts: 20155ed (retry on the named nets, 544 markers), 58cd843 (whole-die fallback in the same session, 544 markers), cd3b4ed (whole-die route in a new session: clean, +9.5 ps). Why the route of the changed nets stops on `DRT-1231` there is not known; a second round of the stage on the whole-die layout has not been tried |
+| Release 1.2 | Released at 3448272 with the base grade's hold goal pending; the base grade's `signoff run --release` fails on that goal, `g1200`'s passes. The layouts were built in the release-run clone in two parts (20155ed up to detailed route, cd3b4ed from the repair stage on), so no single uninterrupted `make signoff` from an empty build of one commit has run (`runs/release_1_2.rst`) |
+| Repair stage's time | Each route of the repair visits the whole die: 24 min in `g1200`; in the base grade a stopped route of 21 min and then a whole-die route of 29 min |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds the `g1200` figures (written with `--record` on the development build, matched 18 of 18 by the release-run clone) and release 1.1's base figures, since the base grade of 1.2 has no layout |
-| CI time | CI passed in 914 s on commit 20155ed (its own report); not measured here since |
+| Record figures | `runs/signoff.csv` holds both configurations' figures, each written with `--record` on the release-run clone's layouts (base at d2a7e70, `g1200` on the development build and matched 18 of 18 since) |
+| CI time | CI passed in 825 s on commit 2877b6d (its own report); not measured on this machine |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
-| DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of the `g1200` layout of the release-run clone, with no marker outside the stock rules; it has not run on a base layout of 1.2, which does not exist. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
+| DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run of 1.1 it passed (3 of 3 items) |
-| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1 and 80,051 in `g1200`, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1, 80,101 in the base grade and 80,051 in `g1200` of release 1.2, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
