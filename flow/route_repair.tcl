@@ -51,13 +51,16 @@ foreach net [$block getNets] {
 }
 
 # Repair setup, then hold
-# Hold is repaired to 12 ps at both corners, 2 ps over the 10 ps target.
+# Hold is repaired to 14 ps at both corners, 4 ps over the 10 ps target.
 # Before the repair, this session read the release 1.1 layout's hold at FF
-# within 0.01 ps of sign-off's on every endpoint under 20 ps, and the 2 ps
+# within 0.01 ps of sign-off's on every endpoint under 20 ps. The 4 ps
 # cover the new cells' wires, which the repair can only estimate from the
-# global route. Hold cells keep 60 ps of setup at SS, the release's setup
-# target.
-set hold_margin 12
+# global route, and a route of the whole die if the route of the changed
+# nets fails: in the release run of 1.2 at a 12 ps margin, the route of the
+# changed nets lost 0.5 ps of FF hold in grade g1200 (11.5 ps at sign-off),
+# and the whole-die route 2.5 ps in the base grade (9.5 ps). Hold cells
+# keep 60 ps of setup at SS, the release's setup target.
+set hold_margin 14
 set setup_reserve 60
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose

@@ -4,12 +4,15 @@
 #   changed  the nets whose wires the repair removed (the first try)
 #   whole    every signal net, from the kept guides, after removing all
 #            signal wires (the fallback when the first try fails)
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# beside a new cell, as it did twice in the base grade's builds. The Make
-# recipe then runs this script again with REPAIR_ROUTE=whole, in a new
-# session: a second detailed route in the session of a stopped one kept
-# 544 violations through all its passes, and the same whole-die route as a
-# session's first ended clean.
+# The router can stop on a pin without an access point (DRT-1231), as it
+# did in every base-grade build, on a net that the repair did not touch.
+# The Make recipe then runs this script again in a new session, with the
+# wires of the named pin's net removed as well (5_3_access_pins.txt), up
+# to three sessions in all; if those fail, it runs it with
+# REPAIR_ROUTE=whole. Each retry is a session of its own, because a second
+# detailed route in the session of a stopped one kept 544 violations
+# through all its passes, and the same whole-die route as a session's
+# first ended clean.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -27,6 +30,42 @@ set block [ord::get_db_block]
 set listing [open $results/5_3_rerouted.txt]
 set rerouted [lsearch -all -inline -not -exact [split [read $listing] \n] {}]
 close $listing
+
+# Pins that an earlier session's route of the changed nets named in
+# DRT-1231 (a pin without access point), one a line: the wires of their
+# nets are removed too, so that this session routes those nets afresh.
+set access_pins $results/5_3_access_pins.txt
+if { $mode eq "changed" && [file exists $access_pins] } {
+  set listing [open $access_pins]
+  set pins [lsearch -all -inline -not -exact [split [read $listing] \n] {}]
+  close $listing
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set inst_name [string range $pin 0 [expr { $cut - 1 }]]
+    set term_name [string range $pin [expr { $cut + 1 }] end]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 798 "route_repair: no instance for the pin '$pin' that DRT-1231 named"
+    }
+    set iterm [$inst findITerm $term_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 799 "route_repair: the pin '$pin' that DRT-1231 named has no net"
+    }
+    set net [$iterm getNet]
+    if { [llength [$net getGuides]] == 0 } {
+      utl::error FLW 795 "route_repair: net [$net getName] has no guide for its route"
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+    puts "route_repair: wires of net [$net getName] removed, since DRT-1231 named its pin $pin"
+  }
+  set rerouted [lsort -unique $rerouted]
+}
 
 # Count a DRC report's markers
 proc route_violations { report } {
