@@ -316,7 +316,7 @@ must be
 * real: H[N - k] is the conjugate of H[k], and H[0] and H[N/2] are real,
 * at most N/2 + 1 taps long: h[n] is negligible for n from N/2 + 1 to N - 1,
   so any pre-cursor taps must be delayed into the span, and
-* of peak gain at most 1: the sum over n of |h[n]| is at most 1.
+* of peak gain at most 1: the sum over n of ``|h[n]|`` is at most 1.
 
 The last condition is what the overflow argument of the specification rests
 on. A response outside the contract gives wrong results, which may include

@@ -248,7 +248,7 @@ Overflow argument
 
 No internal value overflows for any input and any response that meets the
 host's contract of the interface document (conjugate symmetry, at most N/2 + 1
-taps, and peak gain sum |h[n]| at most 1). The argument at N = 256 follows.
+taps, and peak gain sum ``|h[n]|`` at most 1). The argument at N = 256 follows.
 At 128 and 512 it is the same with the figures in the table at the end.
 
 *Forward.* An input point has both parts within -128 ... 127, so its magnitude
@@ -260,8 +260,8 @@ rounding. The five halving stages and three twiddle multiplies add at most
 12 bits (2047). No part is ever -2048, so the exact -j multiply cannot
 overflow.
 
-*Spectral multiply.* The contract gives |H[k]| at most 4096 for every bin,
-since |H[k]| is at most 4096 times the peak gain. So |G| is at most
+*Spectral multiply.* The contract gives ``|H[k]|`` at most 4096 for every bin,
+since ``|H[k]|`` is at most 4096 times the peak gain. So ``|G|`` is at most
 2 x 1456 + 0.71 = 2913, within 14 bits.
 
 *Inverse.* Take the exact values first. After s stages of a
@@ -269,7 +269,7 @@ decimation-in-time inverse, every intermediate value is a rotated partial sum
 z = (1/L) sum over j of g[n + jM] times a unit twiddle, with M = 2^s and
 L = N/M. So no intermediate value exceeds the largest output sample. The
 output is the pair of filtered blocks, g = g_a + j g_b, with
-|g_a|, |g_b| at most 16 x 128 x (peak gain), so |g| is at most 2896.
+``|g_a|``, ``|g_b|`` at most 16 x 128 x (peak gain), so ``|g|`` is at most 2896.
 
 Now the errors. A forward value differs from its exact counterpart by at most
 7.9 (sum of the rounding bounds through the stages, doubled by the full
@@ -830,9 +830,11 @@ Timing repair after routing
 
 Both grades repair setup and then hold once more on the routed layout,
 timed on parasitics extracted at both corners. Only the nets that the
-repair touched are routed again, in a session of the router's own. If
-that route fails (the router can stop on a pin without an access point),
-a new session removes every signal wire and routes the whole die again
+repair touched are routed again, in a session of the router's own. The
+router can stop on a pin without an access point (``DRT-1231``) on a net
+that the repair did not touch; a new session then removes that net's
+wires as well and routes again, up to three sessions. If those fail, a
+new session removes every signal wire and routes the whole die again
 from the kept global route. A second route in the session of a failed
 one is not used: it kept router violations that the same route in a new
 session cleared.
@@ -840,10 +842,13 @@ session cleared.
 Hold at FF must be at least +10 ps in both modes at sign-off, because flat
 chip timing has read hold inside an ASAP7 block 4 to 6 ps worse than the
 block alone, and the rest covers the chip's own clock and extraction
-differences at the block's edge. The stage repairs hold to a 12 ps margin:
+differences at the block's edge. The stage repairs hold to a 14 ps margin:
 its extraction and timing equal sign-off's to 0.01 ps on the endpoints
-under 20 ps, and the 2 ps above the target cover the new cells' wires,
-which the repair can only estimate until the layout is extracted again.
+under 20 ps, and the 4 ps above the target cover the new cells' wires,
+which the repair can only estimate until the layout is extracted again,
+and a whole-die route if the route of the changed nets fails. At a 12 ps
+margin, the route of the changed nets left 11.5 ps at FF in grade
+``g1200``, and the whole-die route 9.5 ps in the base grade.
 Hold cells keep 60 ps of setup at SS.
 
 RTL freeze

@@ -52,13 +52,17 @@ that timed it anyway read +9.3 ps at FF against sign-off's +5.0.
 Margin
 ------
 
-Hold is repaired to 12 ps, 2 ps above the target. Since the stage reads
-sign-off's hold to 0.01 ps before the repair, the 2 ps are only for the new
-cells' wires, which the repair estimates from the global route until the
-layout is extracted again. In grade ``g1200`` the new wires cost 0.5 ps
-(trial 7 and the release build: 11.5 ps after extraction, equal to
-sign-off's); in the base grade it has not been checked, because no base
-trial got through the route.
+Hold is repaired to 14 ps, 4 ps above the target, since commit d8c4a06
+(trial 14); trials 1 to 13 used 12 ps. Since the stage reads sign-off's
+hold to 0.01 ps before the repair, the margin is only for the new cells'
+wires, which the repair estimates from the global route until the layout
+is extracted again, and for a whole-die route if the route of the changed
+nets fails. At 12 ps the new wires cost 0.5 ps in grade ``g1200`` (trial 7
+and the release builds: 11.5 ps after extraction, equal to sign-off's),
+and the whole-die route 2.5 ps in the base grade (trial 13: 9.5 ps). At
+14 ps the base grade's route of the changed nets cost 2.1 ps (11.9 ps),
+and ``g1200``'s worst endpoint stayed at 11.5 ps (trial 14). The log below
+is trial 1's.
 
 .. code-block:: text
 
@@ -294,10 +298,11 @@ it was the session's first route. The stage now runs in three sessions
 times the routed layout and adds the fillers). The route first takes the
 changed nets; if that session fails for any reason, ``make`` runs a new
 session that routes the whole die from the kept guides. The retry that
-removed the wires of the nets that ``DRT-1231`` names is gone, since in
-the base grade it stopped on another pin each time it ran. Why the first
-route of the changed nets stops on ``DRT-1231`` in the base grade is not
-known.
+removed the wires of the nets that ``DRT-1231`` names was dropped here,
+since in the base grade it stopped on another pin each time it ran in the
+stopped route's session; trial 14 brings it back with each retry in a new
+session. Why the first route of the changed nets stops on ``DRT-1231`` in
+the base grade is not known.
 
 .. code-block:: text
 
@@ -338,6 +343,98 @@ of the stage on the whole-die layout would repair it only if its route of
 the changed nets ends clean; otherwise its own whole-die route moves the
 wires again. Finding why the route of the changed nets stops on
 ``DRT-1231`` in the base grade is the next step.
+
+14. Commit d8c4a06, in the release run of 1.2 from an empty build
+    (``runs/release_1_2.rst``). Two changes, both from trial 13. First,
+    when the route of the changed nets stops on ``DRT-1231``, ``make``
+    now runs it again in a new session with the wires of the named pin's
+    net removed too, up to three sessions, before the whole-die route.
+    The earlier retry on named nets (20155ed) ran in the session of the
+    stopped route and kept its markers; trial 12 showed that a new session
+    starts clean. Second, hold is repaired to 14 ps in place of 12: the
+    whole-die route of trial 13 lost 2.5 ps of FF hold against the
+    repair's estimate, so 12 ps left +9.5 ps; 14 ps keeps +10 ps after
+    such a loss.
+
+    Base: 991 hold buffers, 1,981 nets. The first session stopped at the
+    start of its third pass on the same pin as in trial 13
+    (``u_stream_in/pin_data[74]`` scan input; 879 and 335 markers after
+    the first two passes); the second, with that pin's net
+    ``u_stream_in/_0567_`` also routed afresh, passed that point and
+    stopped at the start of its third pass on another flop's scan enable
+    (``u_fft_forward/stages[6]...imag_product_imag_digits[13]``, net
+    ``net3540``; 874, 338 markers); the third, with both nets, went 899,
+    344, 338, 4, 2, 2 and 0 markers and ended clean in 33.3 min. No
+    whole-die route ran. ``g1200``: 889 hold buffers, 1,775 nets; the
+    first session stopped on a scan enable
+    (``u_fft_forward/stages[4]...taps_real[11][1]``, net ``net3751``;
+    710, 339 markers), the second went 712, 343, 333 and 0 and ended
+    clean in 29.6 min. Each named pin belongs to an ``SDFHx1`` scan flop
+    that the repair did not touch; why its access point goes missing in
+    the third pass is not known.
+
+.. code-block:: text
+
+   route_repair: 991 cells added, 1981 nets to route, 4.5 min
+   [ERROR DRT-1231] Pin u_stream_in/pin_data\[74\]$_DFF_P_/SI does not have access point
+   flow: DRT-1231 on u_stream_in/pin_data\[74\]$_DFF_P_/SI (try 1), its net's wires go too in the next session
+   [ERROR DRT-1231] Pin u_fft_forward/stages\[6\].twiddle_after.twiddle/multiplier/imag_product_imag_digits\[13\]$_DFF_P_/SE does not have access point
+   route_repair: wires of net u_stream_in/_0567_ removed, since DRT-1231 named its pin u_stream_in/pin_data\[74\]$_DFF_P_/SI
+   route_repair: wires of net net3540 removed, since DRT-1231 named its pin u_fft_forward/stages\[6\].twiddle_after.twiddle/multiplier/imag_product_imag_digits\[13\]$_DFF_P_/SE
+   route_repair: 1983 nets routed again in 33.3 min, 0 violations
+   route_repair: after func slow setup 78.5 hold 19.4 ps
+   route_repair: after func fast setup 245.7 hold 11.9 ps
+
+The base grade's hold at FF is +11.9 ps in the stage's timing, against
+the repair's 14 ps: the route of the changed nets lost 2.1 ps here. In
+``g1200`` the worst endpoint after the stage,
+``u_fft_inverse/stages[1].stage_in_imag[0]`` (+11.5 ps), read +11.7 ps
+before the repair and was left as it was, so the larger margin did not
+move ``g1200``'s worst hold (+11.5 ps at 12 ps too); its hold buffers
+rose from 371 to 889. Why the repair left that endpoint under its margin
+was not examined; the hold cells' setup reserve of 60 ps at SS, which
+paths in ``g1200`` do not have, may hold it back.
+
+Repair stage, before and after (release run of 1.2, d8c4a06)
+------------------------------------------------------------
+
+Flow extraction and timing of the stage; sign-off's figures of the final
+layouts are in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, before
+     - Base, after
+     - ``g1200``, before
+     - ``g1200``, after
+   * - Setup at SS / FF, ``func`` and flow constraints
+     - +78.7 / +245.7 ps
+     - +78.5 / +245.7 ps
+     - +27.4 / +198.4 ps
+     - +27.5 / +198.7 ps
+   * - Hold at SS / FF, ``func`` and flow constraints
+     - +19.2 / +7.0 ps
+     - +19.4 / +11.9 ps
+     - +22.9 / +7.2 ps
+     - +22.7 / +11.5 ps
+   * - Cells added
+     -
+     - 991 hold buffers
+     -
+     - 889 hold buffers
+   * - Nets routed again
+     -
+     - 1,983 (1,981 changed, 2 named by ``DRT-1231``)
+     -
+     - 1,776 (1,775 changed, 1 named by ``DRT-1231``)
+   * - Route sessions
+     -
+     - 3: two stopped on ``DRT-1231`` at their third pass, the third
+       clean in 33.3 min
+     -
+     - 2: one stopped on ``DRT-1231``, the second clean in 29.6 min
 
 Repair stage, before and after (release-run clone, cd3b4ed)
 -----------------------------------------------------------
