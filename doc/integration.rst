@@ -47,15 +47,13 @@ The port budgets of ``g1200`` are the base budgets scaled by 833/937
 stream 333 ps), and its views carry them. The figures in the rest of this
 guide are those of the base grade unless a table names ``g1200``.
 
-Which views to take: both grades' views of release 1.2 (commit 3448272,
-``make views`` and ``make views-g1200`` in a fresh clone of it). Grade
-``g1200`` is signed off in that release. The base grade of 1.2 passes
-every sign-off check, but its hold at FF is +9.5 ps, 0.5 ps short of the
-+10 ps that this block keeps for flat chip timing, and that
-item is open. The worst base endpoint is inside the block (a memory's
-write data), and flat chip timing may read such hold 4 to 6 ps lower than
-the block alone, which still leaves it positive. Release 1.1's base views
-(commit 64ad056) had +5.0 ps at FF. The layout figures in this guide are release 1.1's unless a table
+Which views to take: both grades' views of release 1.2 (commit 52dcc2c,
+``make views`` and ``make views-g1200`` in a fresh clone of it). Both
+grades are signed off in that release, with hold at FF of +11.9 ps (base)
+and +11.5 ps (``g1200``) in both modes, over the +10 ps that this block
+keeps because flat chip timing may read hold inside the block 4 to 6 ps
+lower than the block alone. Release 1.1's base views (commit 64ad056) had
++5.0 ps at FF. The layout figures in this guide are release 1.1's unless a table
 names release 1.2 or ``g1200``.
 
 Hand-off views

@@ -47,3 +47,7 @@ route_repair_g1200_cd3b4ed,22234ba (g1200 layout of the release-run clone; three
 release_1_2_g1200_3448272,22234ba (g1200; release run: layout from empty in one clone at 20155ed up to detailed route and cd3b4ed from the repair stage; checks at 3448272),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80051 (placed),9991.0,54.9,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
 release_1_2_base_3448272,22234ba (base; release run: layout from empty in one clone at 20155ed up to detailed route and cd3b4ed from the repair stage; checks at 3448272),SIGNOFF OPEN (hold goal pending at +9.5 ps); VIEWS PASS; whole-die DRC 0 markers outside stock rules,80101 (placed),9994.2,54.9,0.22,+79.9 (SS),0,+9.5 (FF; goal +10 pending),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
 release_1_2_base_oom,22234ba (base; make signoff at 3448272 beside g1200's sign-off run and two whole-die DRCs),make signoff failed (signoff run killed by the out-of-memory killer after 712 s; own checks passed),80101 (placed),,,,,,,,,release_1_2.rst
+route_repair_base_d8c4a06,22234ba (base; release run of 1.2 from empty at d8c4a06; hold margin 14 ps; DRT-1231 retries in new sessions),repair stage complete (991 hold buffers; route of the changed nets stopped twice on DRT-1231 and ended clean in its third session: 1983 nets in 33.3 min),80692 (placed),10037.3,55.1,0.22,+78.5 (SS; flow extraction after repair),0,+11.9 (FF; flow extraction after repair),,0 (router),route_repair.rst
+route_repair_g1200_d8c4a06,22234ba (g1200; release run of 1.2 from empty at d8c4a06; hold margin 14 ps; DRT-1231 retries in new sessions),repair stage complete (889 hold buffers; stopped once on DRT-1231 and ended clean in its second session: 1776 nets in 29.6 min),80569 (placed),10028.8,55.1,0.22,+27.5 (SS; flow extraction after repair),0,+11.5 (FF; flow extraction after repair),,0 (router),route_repair.rst
+release_1_2_base_d8c4a06,22234ba (base; release run: layout from empty at d8c4a06),make signoff SIGNOFF FAIL (goals: signoff/pending still listed the hold goal that the layout meets; every other check passed); --release SIGNOFF FAIL for the same row; VIEWS PASS,80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router),release_1_2.rst
+release_1_2_base_52dcc2c,22234ba (base; release run: layout from empty at d8c4a06; checks at 52dcc2c),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst

@@ -1,12 +1,11 @@
 # Jaconet-EQ
 
-**Release: 1.2 (commit 3448272). Grade `g1200` (1,200 MHz): SIGNOFF PASS
-and VIEWS PASS in the release run, whole-die DRC clean. Base grade
-(1,067 MHz): SIGNOFF OPEN in the release run: every check passes, and one
-goal, hold at FF of at least +10 ps, is pending at +9.5 ps (open items), so
-its `signoff run --release` reads SIGNOFF FAIL; VIEWS PASS, whole-die DRC
-clean. Releases 1.1 (64ad056) and 1.0
-(68c24aa) stay buildable.**
+**Release: 1.2 (commit 52dcc2c). Both grades signed off in the release
+run: base (1,067 MHz) and `g1200` (1,200 MHz) SIGNOFF PASS, also under
+`signoff run --release`, VIEWS PASS, whole-die DRC clean, every target
+met. The layouts were built from an empty build at d8c4a06, whose flow
+files equal 52dcc2c's; the checks ran at 52dcc2c. Releases 1.1 (64ad056)
+and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
 of an oscilloscope acquisition ASIC. It filters records of 8-bit samples with a
@@ -32,25 +31,22 @@ The layout of grade `g1200` (release run of 1.2) is drawn in `runs/layout_g1200.
 
 ## Status
 
-Release 1.2 is commit 3448272. Its release run (`runs/release_1_2.rst`)
-was made in one clone placed where `lock` finds the locked files, with an
-empty `build/` and HOME. The layouts were built from empty in that clone:
-synthesis to detailed route at commit 20155ed, and the timing repair after
-routing and all after it at cd3b4ed, whose repair stage runs its route in
-a session of its own and, when the route of the changed nets fails, routes
-the whole die in a new session (`runs/route_repair.rst`, trials 12 and 13).
-At 3448272, which changes no flow input from cd3b4ed, `make signoff` and
-`make views` of each grade and `signoff run ... --release` of each
-configuration ran in that clone, and `make drc` of each grade ran there at
-cd3b4ed; no flow stage ran again. No single uninterrupted `make signoff` from an empty
-build of one commit has run for 1.2.
+Release 1.2 is commit 52dcc2c. Its release run (`runs/release_1_2.rst`)
+was made in one fresh clone placed where `lock` finds the locked files,
+with an empty `build/` and HOME. Both layouts were built from empty in
+that clone at commit d8c4a06, whose repair stage routes the changed nets
+again in a new session when the router stops on `DRT-1231`, with the
+named pin's net as well, and repairs hold to 14 ps (`runs/route_repair.rst`,
+trial 14). At d8c4a06 the base grade's sign-off read SIGNOFF FAIL only
+because `signoff/pending` still listed its hold goal, which the new
+layout meets: sign-off fails a pending row under which nothing fails.
+Commit 52dcc2c removed the row and changes no flow input; at 52dcc2c
+`make signoff`, `signoff run ... --release` and `make views` ran for each
+grade in that clone, with no flow stage run again, and `make drc` of each
+grade ran there at d8c4a06. So no single uninterrupted run from an empty
+build of the release commit itself has run.
 
-Grade `g1200` meets every target of release 1.2. The base grade meets all
-but one: its hold at FF is +9.5 ps against +10 ps, because its repair's
-route of the changed nets stops on `DRT-1231` and the whole die is routed
-again after the repair has sized hold on the earlier wires. That goal is in
-`signoff/pending`, so sign-off of the base grade reads SIGNOFF OPEN, and
-its `--release` run, which admits nothing pending, SIGNOFF FAIL.
+Both grades meet every target of release 1.2; nothing is pending.
 
 The block comes in two speed grades on the same 213.84 x 106.92 um outline,
 from the same RTL and the same synthesized netlist:
@@ -70,29 +66,29 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-Figures of the release run of 1.2 (layouts as above, checks at 3448272),
-beside release 1.1's:
+Figures of the release run of 1.2 (layouts built from empty at d8c4a06,
+sign-off at 52dcc2c), beside release 1.1's:
 
 | Figure | Target of 1.2 | `g1200`, release 1.2 | Base, release 1.2 | Base, release 1.1 | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (644 s) | SIGNOFF OPEN (28 passed; open: the hold goal, pending; `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF FAIL (637 s; under `--release` the pending hold goal counts as failed) | SIGNOFF PASS | sign-off |
-| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.2 / +199.1 ps at 833 ps | +79.9 / +188.0 / +245.8 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
-| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +21.9 / +15.7 / +11.5 ps | +20.2 / +16.1 / **+9.5** ps (pending) | +15.7 / +12.7 / +5.0 ps | sign-off |
-| Hold cells | reported | 1,256 after the tree, 40 at global route, 371 after routing | 1,311, 79, 400 | 1,323, 84, none | flow log |
-| Placed cells, utilization | reported; base at most 82,000 | 80,051, 54.9% | 80,101, 54.9% | 79,717, 54.8% | sign-off |
-| SLVT share | at most 32% | 0.22% (179 of 80,060) | 0.22% (180) | 0.23% | `scripts/check_slvt.py` |
-| Power, workload at TT | reported; base cells below 36.8 mW | 114.8 mW, of which macros 75.2 (estimate), cells 39.6 | 102.0 mW, macros 66.8 (estimate), cells 35.3 | 102.1 mW, cells 35.3 | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (625 s, at d8c4a06) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF PASS (703 s) | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.9 / +199.2 ps at 833 ps | +78.5 / +188.9 / +245.2 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
+| Hold cells | reported | 1,256 after the tree, 40 at global route, 889 after routing | 1,311, 79, 991 | 1,323, 84, none | flow log |
+| Placed cells, utilization | reported; base at most 82,000 | 80,569, 55.1% | 80,692, 55.1% | 79,717, 54.8% | sign-off |
+| SLVT share | at most 32% | 0.22% (179 of 80,578) | 0.22% (180 of 80,701) | 0.23% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported; base cells below 36.8 mW | 114.8 mW, of which macros 75.2 (estimate), cells 39.7 | 102.1 mW, macros 66.8 (estimate), cells 35.3 | 102.1 mW, cells 35.3 | sign-off |
 | Static IR drop | at most 3% | 1.59% | 1.41% | 1.41% | sign-off |
-| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 64.9, port skew 27.1, slew 33.2 ps | 263.7, 79.7, 30.6, 29.3 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
-| Wire length | reported | 265,599 um | 265,274 um | 265,789 um | sign-off |
+| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 65.2, port skew 27.3, slew 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
+| Wire length | reported | 265,849 um | 265,666 um | 265,789 um | sign-off |
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | sign-off (bench) |
 | Own checks | pass | passed | passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,929 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,883 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS PASS (438 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (444 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
+| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,945 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,921 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (410 s, at d8c4a06) | VIEWS PASS (443 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
 
 ## Rebuilding a release
 
-Release 1.2: check out commit 3448272 in a fresh clone and run `make
+Release 1.2: check out commit 52dcc2c in a fresh clone and run `make
 signoff`, `make signoff-g1200`, `make views`, `make views-g1200` and
 `make drc` (with `SIGNOFF_VARIANT=g1200` for the grade). The two `make
 signoff` commands can share the clone, since their routes take turns
@@ -171,8 +167,8 @@ to its constraints and floorplan (`signoff run --early` with the grade's
 configuration, which includes `lock`, and `scripts/check_floorplan.py`).
 `.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
 before the second grade was added, it passed in 620 s with the default
-thread counts. With the second grade, CI's own run of commit 2877b6d passed
-in 825 s; that time was not measured on this machine.
+thread counts. With the second grade, CI's own run of commit 00ccc30 passed
+in 922 s; that time was not measured on this machine.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of the final layout
@@ -209,16 +205,16 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Base grade of 1.2: hold at FF | +9.5 ps in both modes (sign-off, release run), against the target of at least +10 ps; listed in `signoff/pending` (`jaconet_eq:goals:hold_slack_ns`), so the base grade reads SIGNOFF OPEN. The repair stage sizes hold to +12 ps on the first route's wires, but in the base grade its route of the changed nets stops on `DRT-1231` (`u_stream_in/pin_data[74]` scan input, beside no new cell) and the whole die is routed again, which moves every wire; the worst endpoint after it (a memory's `wdata_in[9]`) was not among the 400 repaired. Three attempts: 20155ed (retry on the named nets, 544 markers), 58cd843 (whole-die fallback in the same session, 544 markers), cd3b4ed (whole-die route in a new session: clean, +9.5 ps). Why the route of the changed nets stops on `DRT-1231` there is not known; a second round of the stage on the whole-die layout has not been tried |
-| Release 1.2 | Released at 3448272 with the base grade's hold goal pending; the base grade's `signoff run --release` fails on that goal, `g1200`'s passes. The layouts were built in the release-run clone in two parts (20155ed up to detailed route, cd3b4ed from the repair stage on), so no single uninterrupted `make signoff` from an empty build of one commit has run (`runs/release_1_2.rst`) |
-| Repair stage's time | Each route of the repair visits the whole die: 24 min in `g1200`; in the base grade a stopped route of 21 min and then a whole-die route of 29 min |
+| Repair route and `DRT-1231` | In every build of both grades at a 14 ps hold margin, and in every base build at 12 ps, the repair's route of the changed nets stopped at the start of its third pass on `DRT-1231` (a pin without access point), each time on a scan flop's `SI` or `SE` pin that the repair did not touch. The stage then routes again in a new session with the named pin's net removed too; in the release run the base grade needed three sessions (33.3 min for the clean one) and `g1200` two (29.6 min). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
+| Release 1.2 | Released at 52dcc2c with both grades signed off. The layouts were built from empty at d8c4a06 and the checks ran at 52dcc2c (which changes no flow input), in one clone; no uninterrupted run from an empty build of 52dcc2c itself has run (`runs/release_1_2.rst`). It takes about six hours on this machine |
+| Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 25 min: in the release run the base grade's repair took two stopped sessions and a clean one of 33.3 min, `g1200`'s one stopped and a clean one of 29.6 min |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures, each written with `--record` on the release-run clone's layouts (base at d2a7e70, `g1200` on the development build and matched 18 of 18 since) |
-| CI time | CI passed in 825 s on commit 2877b6d (its own report); not measured on this machine |
+| Record figures | `runs/signoff.csv` holds both configurations' figures, each written with `--record` on the layouts of the earlier release run of 1.2 (base at d2a7e70, `g1200` on the development build); the release run's layouts matched them within the record's 2% (19 of 19 and 18 of 18). They were not written again from the release run |
+| CI time | CI passed in 922 s on commit 00ccc30 (its own report); not measured on this machine |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run of 1.1 it passed (3 of 3 items) |
-| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1, 80,101 in the base grade and 80,051 in `g1200` of release 1.2, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1, 80,692 in the base grade and 80,569 in `g1200` of release 1.2, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
