@@ -128,10 +128,23 @@ the base grade's checks had to move to 52dcc2c.
      - 0
      - 443 s
      - VIEWS PASS (``runs/views_check_release_1_2_base.txt``)
-   * - ``g1200``'s checks at 52dcc2c
-     -
-     -
-     - running when this record was written
+   * - ``make signoff-g1200`` (52dcc2c)
+     - 0
+     - 1,056 s
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults; ``lock`` 3 of 3, ``goals`` 9 of 9, ``record`` 18 of
+       18; own checks passed (floorplan and pins, SLVT 179 of 80,578
+       cells, 0.22%, scan shift, reset, latency)
+       (``runs/signoff_release_1_2_g1200_excerpt.txt``)
+   * - ``signoff run signoff/jaconet_eq_g1200.toml -D variant=g1200
+       --release`` (52dcc2c)
+     - 0
+     - 671 s
+     - SIGNOFF PASS: 29 passed, nothing open
+   * - ``make views SIGNOFF_VARIANT=g1200`` (52dcc2c)
+     - 0
+     - 456 s
+     - VIEWS PASS (``runs/views_check_release_1_2_g1200.txt``)
 
 Targets
 ~~~~~~~

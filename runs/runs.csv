@@ -51,3 +51,4 @@ route_repair_base_d8c4a06,22234ba (base; release run of 1.2 from empty at d8c4a0
 route_repair_g1200_d8c4a06,22234ba (g1200; release run of 1.2 from empty at d8c4a06; hold margin 14 ps; DRT-1231 retries in new sessions),repair stage complete (889 hold buffers; stopped once on DRT-1231 and ended clean in its second session: 1776 nets in 29.6 min),80569 (placed),10028.8,55.1,0.22,+27.5 (SS; flow extraction after repair),0,+11.5 (FF; flow extraction after repair),,0 (router),route_repair.rst
 release_1_2_base_d8c4a06,22234ba (base; release run: layout from empty at d8c4a06),make signoff SIGNOFF FAIL (goals: signoff/pending still listed the hold goal that the layout meets; every other check passed); --release SIGNOFF FAIL for the same row; VIEWS PASS,80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router),release_1_2.rst
 release_1_2_base_52dcc2c,22234ba (base; release run: layout from empty at d8c4a06; checks at 52dcc2c),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+release_1_2_g1200_52dcc2c,22234ba (g1200; release run: layout from empty at d8c4a06; checks at 52dcc2c),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80569 (placed),10028.8,55.1,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst

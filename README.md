@@ -71,7 +71,7 @@ sign-off at 52dcc2c), beside release 1.1's:
 
 | Figure | Target of 1.2 | `g1200`, release 1.2 | Base, release 1.2 | Base, release 1.1 | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (625 s, at d8c4a06) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF PASS (703 s) | SIGNOFF PASS | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (671 s) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF PASS (703 s) | SIGNOFF PASS | sign-off |
 | Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.9 / +199.2 ps at 833 ps | +78.5 / +188.9 / +245.2 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
 | Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
 | Hold cells | reported | 1,256 after the tree, 40 at global route, 889 after routing | 1,311, 79, 991 | 1,323, 84, none | flow log |
@@ -84,7 +84,7 @@ sign-off at 52dcc2c), beside release 1.1's:
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | sign-off (bench) |
 | Own checks | pass | passed | passed | passed | `make signoff` recipe |
 | Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,945 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,921 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS PASS (410 s, at d8c4a06) | VIEWS PASS (443 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (456 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (443 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
 
 ## Rebuilding a release
 
