@@ -209,7 +209,7 @@ Nothing below is waived.
 | Release 1.2 | Released at 52dcc2c with both grades signed off. The layouts were built from empty at d8c4a06 and the checks ran at 52dcc2c (which changes no flow input), in one clone; no uninterrupted run from an empty build of 52dcc2c itself has run (`runs/release_1_2.rst`). It takes about six hours on this machine |
 | Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 25 min: in the release run the base grade's repair took two stopped sessions and a clean one of 33.3 min, `g1200`'s one stopped and a clean one of 29.6 min |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures, each written with `--record` on the layouts of the earlier release run of 1.2 (base at d2a7e70, `g1200` on the development build); the release run's layouts matched them within the record's 2% (19 of 19 and 18 of 18). They were not written again from the release run |
+| Record figures | `runs/signoff.csv` holds both configurations' figures from the release run's layouts, written with `signoff run ... --record` on each in the release-run clone at 52dcc2c after the release checks (SIGNOFF PASS, 28 passed with `record` itself not applicable); the release checks had matched the earlier layouts' record within 2% (19 of 19 and 18 of 18) |
 | CI time | CI passed in 922 s on commit 00ccc30 (its own report); not measured on this machine |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
