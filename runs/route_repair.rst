@@ -57,12 +57,18 @@ Hold is repaired to 14 ps, 4 ps above the target, since commit d8c4a06
 hold to 0.01 ps before the repair, the margin is only for the new cells'
 wires, which the repair estimates from the global route until the layout
 is extracted again, and for a whole-die route if the route of the changed
-nets fails. At 12 ps the new wires cost 0.5 ps in grade ``g1200`` (trial 7
-and the release builds: 11.5 ps after extraction, equal to sign-off's),
-and the whole-die route 2.5 ps in the base grade (trial 13: 9.5 ps). At
-14 ps the base grade's route of the changed nets cost 2.1 ps (11.9 ps),
-and ``g1200``'s worst endpoint stayed at 11.5 ps (trial 14). The log below
-is trial 1's.
+nets fails. At 12 ps the whole-die route cost 2.5 ps in the base grade
+(trial 13: 9.5 ps). At 14 ps (trial 14, release builds of d8c4a06) each
+grade's worst endpoint after the stage is the one endpoint whose buffer the
+repair took back again (next section): 11.9 ps in the base grade and 11.5
+ps in ``g1200``, both within 0.1 ps of their value before the repair. Of
+the other endpoints, the lowest read 12.6 ps in the base grade (an endpoint
+at 14.1 ps before the repair, which it left alone, that lost 1.5 ps to the
+route of the changed nets) and 13.2 ps in ``g1200`` (repaired from 7.2 to
+14 ps, then 0.8 ps lost to the route). So the route of the changed nets
+cost up to 1.5 ps, inside the 4 ps margin. The 11.5 ps that earlier
+readings gave for ``g1200`` at 12 ps was the same left endpoint. The log
+below is trial 1's.
 
 .. code-block:: text
 
@@ -394,6 +400,59 @@ move ``g1200``'s worst hold (+11.5 ps at 12 ps too); its hold buffers
 rose from 371 to 889. Why the repair left that endpoint under its margin
 was not examined; the hold cells' setup reserve of 60 ps at SS, which
 paths in ``g1200`` do not have, may hold it back.
+
+The buffer that the repair takes back
+-------------------------------------
+
+In both grades the hold repair leaves exactly one endpoint below its
+margin, and it is the grade's worst hold at FF at sign-off. A probe
+session read the release builds of d8c4a06 (release-run clone) without
+writing anything: it loaded ``5_2_route.odb``, extracted and timed it as
+the stage does, and ran the same ``repair_timing -hold`` with the
+resizer's debug output (``set_debug_level RSZ repair_hold 3``). Its
+repair matched the stage's: the same number of buffers (``RSZ-0032`` 585
+and 589) and the same fall in the ``Buffers`` column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ``g1200``
+   * - Endpoint left (hold at FF before the repair; after the stage)
+     - ``u_fft_inverse/stages[8]`` memory ``wdata_in[27]`` (12.0; 11.9 ps)
+     - ``u_fft_inverse/stages[1].stage_in_imag[0]`` ``D`` (11.7; 11.5 ps)
+   * - Buffer that the repair inserted there
+     - ``u_fft_inverse/stages[7].butterfly_stage/hold5589``
+     - ``u_spectral_mul/hold5591``
+   * - Buffers inserted by the repair (debug lines)
+     - 992 (``hold5183`` to ``hold6174``)
+     - 890 (``hold5291`` to ``hold6180``)
+   * - Buffers in the database after it
+     - 991; ``hold5589`` is absent from ``6_final.odb``
+     - 889; ``hold5591`` is absent from ``6_final.odb``
+   * - ``Buffers`` column at that insert
+     - 399 at iteration 400, 2 at 410 (two inserts after ``hold5589``)
+     - 299 at iteration 300, 8 at 310 (eight inserts after ``hold5591``)
+   * - ``RSZ-0032``
+     - 585, the inserts after the fall (991 = 406 + 585)
+     - 589 (889 = 300 + 589)
+   * - The probe's own timing of the endpoint after its repair
+     - 16.7 ps
+     - 16.4 ps
+
+So the resizer took that one buffer out again, its counter fell to zero
+with it, and its timing went on reading the endpoint as repaired, so no
+later pass went back to it. The debug output gives no reason for the
+take-back. In the base grade it is not the setup guard of
+``-setup_margin``, since the worst setup (+78.7 ps) is above the 60 ps
+reserve and the endpoint has +374.5 ps; in ``g1200`` the worst setup
+(+27.4 ps) is below the reserve, so the guard may be what acted there.
+The hold cells of the tree and of the global route show no such fall in
+their tables (release builds' logs). Both grades meet the +10 ps goal
+with the endpoint left. A fix would time the layout again after the
+repair and repair hold once more, or buffer the endpoints still under the
+margin one by one (``insert_buffer``); neither has run.
 
 Repair stage, before and after (release run of 1.2, d8c4a06)
 ------------------------------------------------------------
