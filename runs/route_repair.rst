@@ -441,18 +441,29 @@ and 589) and the same fall in the ``Buffers`` column.
      - 16.7 ps
      - 16.4 ps
 
-So the resizer took that one buffer out again, its counter fell to zero
-with it, and its timing went on reading the endpoint as repaired, so no
-later pass went back to it. The debug output gives no reason for the
-take-back. In the base grade it is not the setup guard of
-``-setup_margin``, since the worst setup (+78.7 ps) is above the 60 ps
-reserve and the endpoint has +374.5 ps; in ``g1200`` the worst setup
-(+27.4 ps) is below the reserve, so the guard may be what acted there.
-The hold cells of the tree and of the global route show no such fall in
-their tables (release builds' logs). Both grades meet the +10 ps goal
-with the endpoint left. A fix would time the layout again after the
-repair and repair hold once more, or buffer the endpoints still under the
-margin one by one (``insert_buffer``); neither has run.
+So the resizer took that one buffer out again and its counter fell to
+zero with it. A second probe of the base grade, with the same repair,
+then looked at the endpoint: the buffer was absent from the database and
+from OpenSTA's netlist, and the path ran as before the repair, but the
+net at the flop's output now read 4.2 fF of load against 2.9 fF
+extracted, its clock-to-output 38.1 ps against 33.3 ps, and the endpoint
+16.7 ps. The repair had put the net back on estimated parasitics, which
+read it heavier than the extraction, so the endpoint looked repaired and
+no later pass went back to it; invalidating the session's delays
+(``sta::delays_invalid``) read the same 16.7 ps. Extracted again in the
+stage's last session, the endpoints read 11.9 and 11.5 ps.
+
+The debug output gives no reason for the take-back. In the base grade it
+is not the setup guard of ``-setup_margin``, since the worst setup
+(+78.7 ps) is above the 60 ps reserve and the endpoint has +374.5 ps; in
+``g1200`` the worst setup (+27.4 ps) is below the reserve, so the guard
+may be what acted there. The hold cells of the tree and of the global
+route show no fall in their tables (release builds' logs). Both grades
+meet the +10 ps goal with the endpoint left. A fix would repair hold once
+more after the stage's extraction, where the taken-back endpoint reads
+its true slack, at the cost of another route of the changed nets, or
+buffer the endpoints still under the margin one by one
+(``insert_buffer``); neither has run.
 
 Repair stage, before and after (release run of 1.2, d8c4a06)
 ------------------------------------------------------------

@@ -207,7 +207,7 @@ Nothing below is waived.
 |---|---|
 | Repair route and `DRT-1231` | In every build of both grades at a 14 ps hold margin, and in every base build at 12 ps, the repair's route of the changed nets stopped at the start of its third pass on `DRT-1231` (a pin without access point), each time on a scan flop's `SI` or `SE` pin that the repair did not touch. The stage then routes again in a new session with the named pin's net removed too; in the release run the base grade needed three sessions (33.3 min for the clean one) and `g1200` two (29.6 min). In the release builds of d8c4a06 none of the three named flops had a new or moved cell within 0.3 um, and only `g1200`'s had a changed net (its `SI`, now driven by a hold buffer; the named pin was `SE`) (`scripts/instance_report.py`). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
 | Release 1.2 | Released at 52dcc2c with both grades signed off. The layouts were built from empty at d8c4a06 and the checks ran at 52dcc2c (which changes no flow input), in one clone; no uninterrupted run from an empty build of 52dcc2c itself has run (`runs/release_1_2.rst`). It takes about six hours on this machine |
-| Hold repair takes one buffer back | In each grade the repair after routing inserts a buffer at the worst endpoint, takes it out again and keeps timing the endpoint as repaired, so that endpoint stays the grade's worst hold at FF (base 11.9 ps at a memory's `wdata_in[27]`, `g1200` 11.5 ps; margin 14 ps). The resizer's `Buffers` column falls to zero at that moment, which is why `RSZ-0032` reads 585 and 589 against the 991 and 889 buffers in the databases. Found by a probe with the resizer's debug output (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`); the reason for the take-back is not known. Both grades meet the +10 ps goal with it; a second hold repair after timing again has not run |
+| Hold repair takes one buffer back | In each grade the repair after routing inserts a buffer at the worst endpoint and takes it out again, and then times the driver's net on estimated parasitics (4.2 fF against 2.9 fF extracted in the base grade), which read the endpoint as repaired (16.7 ps), so that endpoint stays the grade's worst hold at FF (base 11.9 ps at a memory's `wdata_in[27]`, `g1200` 11.5 ps; margin 14 ps). The resizer's `Buffers` column falls to zero at that moment, which is why `RSZ-0032` reads 585 and 589 against the 991 and 889 buffers in the databases. Found by a probe with the resizer's debug output (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`); the reason for the take-back is not known. Both grades meet the +10 ps goal with it; a second hold repair after timing again has not run |
 | Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 25 min: in the release run the base grade's repair took two stopped sessions and a clean one of 33.3 min, `g1200`'s one stopped and a clean one of 29.6 min |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
 | Record figures | `runs/signoff.csv` holds both configurations' figures from the release run's layouts, written with `signoff run ... --record` on each in the release-run clone at 52dcc2c after the release checks (SIGNOFF PASS, 28 passed with `record` itself not applicable); the release checks had matched the earlier layouts' record within 2% (19 of 19 and 18 of 18) |
