@@ -442,12 +442,13 @@ and 589) and the same fall in the ``Buffers`` column.
      - 16.4 ps
 
 So the resizer took that one buffer out again and its counter fell to
-zero with it. A second probe of the base grade, with the same repair,
-then looked at the endpoint: the buffer was absent from the database and
-from OpenSTA's netlist, and the path ran as before the repair, but the
-net at the flop's output now read 4.2 fF of load against 2.9 fF
-extracted, its clock-to-output 38.1 ps against 33.3 ps, and the endpoint
-16.7 ps. The repair had put the net back on estimated parasitics, which
+zero with it. Further probes with the same repair then looked at the
+endpoint (``PROBE_BUFFER``): in both grades the buffer was absent from
+the database and from OpenSTA's netlist, and the path ran as before the
+repair, but the net at the flop's output now read more load than
+extracted, 4.2 fF against 2.9 fF in the base grade (clock-to-output 38.1
+ps against 33.3 ps, endpoint 16.7 ps) and 4.8 fF against 3.2 fF in
+``g1200`` (40.2 against 36.2 ps, endpoint 16.4 ps). The repair had put the net back on estimated parasitics, which
 read it heavier than the extraction, so the endpoint looked repaired and
 no later pass went back to it; invalidating the session's delays
 (``sta::delays_invalid``) read the same 16.7 ps. Extracted again in the

@@ -16,7 +16,9 @@
 #
 # The debug lines name each buffer as it is inserted ("insert holdN");
 # compare them with the buffers in the stage's database to find any that
-# the repair took back (runs/route_repair.rst).
+# the repair took back (runs/route_repair.rst). With PROBE_BUFFER set to
+# such a buffer's name, the probe also says whether the database and
+# OpenSTA's netlist still hold it after the repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -38,4 +40,9 @@ global_route -start_incremental
 set_debug_level RSZ repair_hold 3
 # The stage's margins (flow/route_repair.tcl)
 repair_timing -hold -hold_margin 14 -setup_margin 60 -verbose
-report_checks -path_delay min -corner fast -to $endpoint -digits 1 -format end
+report_checks -path_delay min -corner fast -to $endpoint -digits 1 -format full -fields {cap slew input_pins}
+if { [info exists ::env(PROBE_BUFFER)] } {
+  set buffer $::env(PROBE_BUFFER)
+  puts "probe: database [expr {[[ord::get_db_block] findInst $buffer] eq "NULL" ? "lacks" : "holds"}] $buffer"
+  puts "probe: OpenSTA's netlist holds [llength [get_cells -quiet $buffer]] cell named $buffer"
+}
