@@ -11,13 +11,14 @@ clock and time the copies, and how to drive them. The ports, packets and
 registers themselves are specified in the interface document.
 
 Every figure names the run that gave it. Layout figures come from the
-release run of release 1.1, commit 64ad056 (run record *Release 1.1*), in
-a fresh clone with an empty ``build/``: the *sign-off run* is ``make
-signoff`` there, and the *views check* is the ``make views`` that followed
-it on the same layout. A few figures of the abstract's cut-outs come from
-the views of the release 1.0 layout written and checked again with the
-release 1.1 scripts (*views rerun*, run record *Views: pin access and
-supply pins*).
+release run of release 1.2, commit e46d2ac (run record *Release run of
+1.2*), in a fresh clone with an empty ``build/``: the *sign-off run* is
+``make signoff`` (base) or ``make signoff-g1200`` there, the *views check*
+is the ``make views`` of the same grade that followed it on the same
+layout, and *views* are the files that it wrote. A few figures of the
+abstract's cut-outs come from the views of the release 1.0 layout written
+and checked again with the release 1.1 scripts (*views rerun*, run record
+*Views: pin access and supply pins*).
 
 Speed grades
 ------------
@@ -44,17 +45,16 @@ use the views of the grade that your fabric clock calls for.
 
 The port budgets of ``g1200`` are the base budgets scaled by 833/937
 (input stream 373 ps, ``s_axis_tready`` and ``rst_n`` 418 ps, output
-stream 333 ps), and its views carry them. The figures in the rest of this
-guide are those of the base grade unless a table names ``g1200``.
+stream 333 ps), and its views carry them. Where a table gives one figure,
+it is the base grade's; tables that differ between the grades give both.
 
-Which views to take: both grades' views of release 1.2 (commit 52dcc2c,
+Which views to take: both grades' views of release 1.2 (commit e46d2ac,
 ``make views`` and ``make views-g1200`` in a fresh clone of it). Both
 grades are signed off in that release, with hold at FF of +11.9 ps (base)
 and +11.5 ps (``g1200``) in both modes, over the +10 ps that this block
 keeps because flat chip timing may read hold inside the block 4 to 6 ps
 lower than the block alone. Release 1.1's base views (commit 64ad056) had
-+5.0 ps at FF. The layout figures in this guide are release 1.1's unless a table
-names release 1.2 or ``g1200``.
++5.0 ps at FF.
 
 Hand-off views
 --------------
@@ -203,9 +203,12 @@ and the rest of the pin's own wire inside the cut-out is part of the pin:
 the abstract lists it as further shapes of the pin, at the die's edge only
 the first. These shapes are drawn from the layout each time the views are
 written. On the release 1.0 layout the covers kept 19 shapes covered round
-7 of the 346 pins (views rerun), and on the release 1.1 layout shapes other
-than the pin's own wire lay within 0.3 um of 8 pins, none of them
-uncovered (views check).
+7 of the 346 pins (views rerun). On the release 1.2 base layout other
+nets' shapes lay within 0.3 um of 2 pins and the pin's own wire out of
+line near 3, with 5 own-wire shapes made part of the pins, and no shape
+uncovered (views check); on the ``g1200`` layout other nets' shapes lay
+near 1 pin and the pin's own wire out of line near 9, with 16 own-wire
+shapes in the pins, and none uncovered.
 
 Up to release 1.1 the pin's own wire out of line was covered like another
 net's. In the ``g1200`` layout, ``rst_n``'s own wire leaves the pin,
@@ -258,10 +261,11 @@ with every strap held at the supply along its whole length.
        at a 5.4 um pitch
      - views check
    * - Static drop inside the block, ``VDD`` / ``VSS``, workload at TT
-     - 1.41 / 1.15 % (limit 3%)
+     - base 1.41 / 1.15 %, ``g1200`` 1.59 / 1.38 % (limit 3%)
      - sign-off run
    * - Workload power of one copy at TT
-     - 102.1 mW, of which memories 66.8 mW
+     - base 102.1 mW, of which memories 66.8 mW; ``g1200`` 114.8 mW, of
+       which memories 75.2 mW
      - sign-off run
 
 The 3% limit covers the block alone, from its straps to its cells. The drop
@@ -283,31 +287,32 @@ own leaf of your tree, with the insertion delay below taken into account.
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the registers (ps)
+     - Mean arrival at the registers, base / ``g1200`` (ps)
      - Earliest (ps)
      - Latest (ps)
      - Run
    * - SS
-     - 231.4
-     - 144.0
-     - 278.9
+     - 243.1 / 228.6
+     - 124.1 / 143.7
+     - 298.7 / 274.2
      - views check
    * - TT
-     - 175.0
-     - 109.3
-     - 215.1
+     - 182.3 / 172.4
+     - 92.9 / 108.5
+     - 231.2 / 210.5
      - views check
    * - FF
-     - 143.5
-     - 89.7
-     - 179.6
+     - 148.1 / 140.9
+     - 75.3 / 88.7
+     - 193.7 / 175.2
      - views check
 
 All times count from the ``clk`` pin. The mean takes the block's 5% derates,
 as its constraints do, and the earliest and latest arrivals are taken without
 them, as the timing models state them (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``). The ``clk`` pin loads your leaf with
-10.36 fF (views check).
+10.63 fF at SS and 11.54 fF at FF in the base grade, and 10.78 and
+11.70 fF in ``g1200`` (views).
 
 The block's port budgets count from the mean arrival at its registers, not
 from the ``clk`` pin. An input delay of 420 ps therefore means that the data
@@ -331,30 +336,36 @@ each output, span these ranges.
    :header-rows: 1
 
    * - Arc
-     - SS (ps)
-     - FF (ps)
-     - Run
+     - Base, SS (ps)
+     - Base, FF (ps)
+     - ``g1200``, SS (ps)
+     - ``g1200``, FF (ps)
    * - Setup at the inputs
-     - -122.0 to 43.7
-     - -71.0 to 12.6
-     - views check
+     - -125.0 to 49.0
+     - -70.5 to 12.3
+     - -112.0 to 43.8
+     - -64.3 to 15.6
    * - Hold at the inputs
-     - 89.1 to 170.1
-     - 66.6 to 96.7
-     - views check
+     - 91.0 to 179.5
+     - 66.0 to 96.2
+     - 80.8 to 162.7
+     - 59.2 to 94.0
    * - Clock to output, as the model states it
-     - 321.6 to 494.7
-     - 189.8 to 278.9
-     - views check
+     - 344.7 to 501.7
+     - 197.2 to 285.2
+     - 336.4 to 497.1
+     - 195.2 to 300.6
    * - Earliest output change, in the block's own timing
-     - 303.0 to 475.6
-     - 180.7 to 269.1
-     - views check
+     - 324.7 to 482.1
+     - 188.0 to 275.5
+     - 316.6 to 473.2
+     - 186.0 to 288.3
 
-A timing model holds one clock-to-output value for each output and edge,
-the latest. The block's outputs can change up to
-12.9 ps earlier at FF (views check), so add that
-much hold margin to paths that start at the block's outputs. The models
+All arcs are from the views check of each grade. A timing model holds one
+clock-to-output value for each output and edge, the latest. The block's
+outputs can change up to 12.7 ps earlier at FF in the base grade and
+12.3 ps in ``g1200`` (views check), so add that much hold margin to paths
+that start at the block's outputs. The models
 leave out the paths inside the block, so time the chip flat once, with
 ``jaconet_eq.v`` and ``jaconet_eq.spef`` for each copy, before you release
 it.
@@ -449,29 +460,38 @@ derates, are these.
    :header-rows: 1
 
    * - Arc in the shift mode
-     - SS (ps)
-     - FF (ps)
-     - Run
+     - Base, SS (ps)
+     - Base, FF (ps)
+     - ``g1200``, SS (ps)
+     - ``g1200``, FF (ps)
    * - Setup at ``scan_in``
-     - -122.0 to -65.8
-     - -71.0 to -50.7
-     - views check
+     - -125.0 to -79.6
+     - -70.5 to -58.8
+     - -112.0 to -78.0
+     - -64.3 to -49.8
    * - Hold at ``scan_in``
-     - 102.6 to 170.1
-     - 71.6 to 96.7
-     - views check
+     - 122.9 to 179.5
+     - 80.9 to 94.6
+     - 115.6 to 162.7
+     - 74.2 to 89.1
    * - ``clk`` to ``scan_out``, latest
-     - 411.3 to 475.5
-     - 248.6 to 279.3
-     - views check
+     - 434.5 to 488.0
+     - 249.2 to 285.6
+     - 387.9 to 497.4
+     - 225.9 to 301.0
    * - ``clk`` to ``scan_out``, earliest
-     - 389.5 to 451.2
-     - 237.7 to 269.1
-     - views check
+     - 414.4 to 463.0
+     - 239.4 to 275.5
+     - 368.8 to 473.2
+     - 217.1 to 288.3
    * - Worst slack inside the block in the shift mode, setup / hold
-     - +7,723.6 / +15.7
-     - +7,833.2 / +5.0
-     - sign-off run
+     - +7,723.7 / +18.9
+     - +7,831.2 / +11.9
+     - +7,695.1 / +23.3
+     - +7,806.3 / +11.5
+
+The arcs are from the views check of each grade, the worst slacks from its
+sign-off run.
 
 OpenSTA passes no clock edge through a clock gate whose test enable is held
 at 1. With ``jaconet_eq_shift.sdc`` as delivered it therefore times only the

@@ -3,26 +3,190 @@ Release run of 1.2
 
 Release 1.2 adds grade ``g1200`` (1,200 MHz, 833 ps) beside the base grade
 (1,067 MHz), a timing repair on the routed layout in both grades, and the
-flow's DRC deck on the whole die. The release commit is 52dcc2c. Its
-release run built both layouts from an empty ``build/`` in one fresh clone
-at commit d8c4a06, and ran the checks at 52dcc2c, which differs from
-d8c4a06 only in ``signoff/pending`` and in records and documents: no
-flow input differs, so no flow stage ran again. Verdicts:
+flow's DRC deck on the whole die. The release commit is e46d2ac. Its
+release run ran at that commit from an empty ``build/``, in one fresh
+clone, without a stop and without a change of commit: for each grade
+``make signoff``, ``make views``, ``signoff run ... --release`` and ``make
+drc``. Verdicts:
 
-* Base: SIGNOFF PASS (29 passed, ``lock`` 3 of 3, ``record`` 19 of 19,
-  own checks passed), SIGNOFF PASS under ``--release``, VIEWS PASS,
-  whole-die DRC clean (0 markers outside the stock rules); every target
-  met, hold at FF +11.9 ps in both modes.
-* ``g1200``: SIGNOFF PASS (29 passed, ``lock`` 3 of 3, ``record`` 18 of
-  18, own checks passed), SIGNOFF PASS under ``--release``, VIEWS PASS,
-  whole-die DRC clean; every target met, hold at FF +11.5 ps.
+* Base: SIGNOFF PASS (29 passed, ``lock`` 3 of 3, ``goals`` 12 of 12,
+  ``record`` 19 of 19, own checks passed), SIGNOFF PASS under
+  ``--release``, VIEWS PASS, whole-die DRC clean (0 markers outside the
+  stock rules); every target met, hold at FF +11.9 ps in both modes.
+* ``g1200``: SIGNOFF PASS (29 passed, ``lock`` 3 of 3, ``goals`` 9 of 9,
+  ``record`` 18 of 18, own checks passed), SIGNOFF PASS under
+  ``--release``, VIEWS PASS, whole-die DRC clean; every target met, hold
+  at FF +11.5 ps.
 
-An earlier release run, at release commit 3448272, is kept below
-("Earlier release run"): there the base grade missed the hold goal
-(+9.5 ps at FF) and read SIGNOFF OPEN.
+The layouts are the same as those of the earlier release run below,
+whose layouts were built at d8c4a06 (same flow files): of the figures in
+each grade's sign-off report (91 in the base grade, 90 in ``g1200``) only
+the RTL simulation's run time differs, and the views checks print the
+same arcs, arrivals and cut-outs.
+
+Two earlier release runs are kept below: "Release run of d8c4a06 and
+52dcc2c" (both grades signed off, but the checks moved to 52dcc2c after
+the layouts were built) and "Earlier release run" (release commit
+3448272, base grade open at +9.5 ps).
+
+Release run of e46d2ac
+----------------------
+
+One fresh clone (``/work/rel12c``) placed where ``lock`` finds the locked
+files, with ``build/`` a link to an empty folder under ``/var/cache`` and
+one empty HOME, at the default thread counts (flow 8, reports 4) on this
+machine (15 cores, 47 GB). A script started both grades' chains a minute
+apart; each chain ran its four commands one after the other, so that at
+most two heavy steps ran at once, and the routes took turns through the
+flow's route lock. Times are UTC, from 2026-12-24 23:12 to 2026-12-25 04:28 (5 h 16 min).
+
+1. 23:12: ``make signoff`` and, a minute later, ``make signoff-g1200``.
+   Detailed route: base ended at 00:09, ``g1200`` at 00:42 (34 min each),
+   0 violations each.
+2. Repair stage (``runs/route_repair.rst``, trial 14), with the same
+   buffers, nets and stops as in the earlier run: base 991 hold buffers, its route of the
+   changed nets stopped twice on ``DRT-1231`` (``u_stream_in``
+   ``pin_data[74]`` ``SI``, then ``stages[6]`` ...
+   ``imag_product_imag_digits[13]`` ``SE``) and ended clean in its third
+   session (34.6 min) at 03:05, after stopped sessions of about 26 and 29
+   min; ``g1200`` 889 hold buffers, one stop (``stages[4]`` ...
+   ``taps_real[11][1]`` ``SE``) after about 26 min, clean in its second
+   session (27.5 min) at 02:30. The route lock was busy from 23:35 to
+   03:05. Hold at FF after the stage: base 7.0 to 11.9 ps, ``g1200`` 7.2
+   to 11.5 ps, as before.
+3. ``g1200``: ``make signoff-g1200`` passed at 02:56, then ``make views``,
+   ``--release`` and ``make drc``.
+4. Base: ``make signoff`` passed at 03:28, then ``make views``,
+   ``--release`` and ``make drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Exit
+     - Time
+     - Result
+   * - ``make signoff-g1200`` (from empty)
+     - 0
+     - 13,373 s
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults; ``lock`` 3 of 3, ``goals`` 9 of 9, ``record`` 18 of
+       18; own checks passed (floorplan and pins, SLVT 179 of 80,578
+       cells, 0.22%, scan shift of 8 chains with the ``scan_en`` change
+       failing as it must, reset, latency 387 and 1,357 cycles at lengths
+       128 and 512) (``runs/signoff_release_1_2_g1200_excerpt.txt``)
+   * - ``make views SIGNOFF_VARIANT=g1200``
+     - 0
+     - 437 s
+     - VIEWS PASS (``runs/views_check_release_1_2_g1200.txt``)
+   * - ``signoff run signoff/jaconet_eq_g1200.toml -D variant=g1200
+       --release``
+     - 0
+     - 631 s
+     - SIGNOFF PASS: 29 passed, nothing open
+   * - ``make drc SIGNOFF_VARIANT=g1200``
+     - 0
+     - 2,857 s
+     - DRC PASS: 0 markers outside the stock rules, 219,945 stock markers
+       in 15 rules, 66 of 66 windows (``runs/drc_whole_die_1_2_g1200.txt``)
+   * - ``make signoff`` (from empty)
+     - 0
+     - 15,359 s
+     - SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults; ``lock`` 3 of 3, ``goals`` 12 of 12, ``record`` 19
+       of 19; own checks passed (floorplan and pins, SLVT 180 of 80,701
+       cells, 0.22%, scan shift of 8 chains with the ``scan_en`` change
+       failing as it must, reset, latency 387 and 1,357 cycles at lengths
+       128 and 512) (``runs/signoff_release_1_2_base_excerpt.txt``)
+   * - ``make views SIGNOFF_VARIANT=base``
+     - 0
+     - 389 s
+     - VIEWS PASS (``runs/views_check_release_1_2_base.txt``)
+   * - ``signoff run signoff/jaconet_eq.toml -D variant=base --release``
+     - 0
+     - 588 s
+     - SIGNOFF PASS: 29 passed, nothing open
+   * - ``make drc SIGNOFF_VARIANT=base``
+     - 0
+     - 2,620 s
+     - DRC PASS: 0 markers outside the stock rules, 219,921 stock markers
+       in 15 rules, 66 of 66 windows (``runs/drc_whole_die_1_2_base.txt``)
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured (release run of e46d2ac)
+     - Met
+   * - ``g1200``: SIGNOFF PASS at every corner in both modes
+     - SIGNOFF PASS; setup +27.5 / +147.9 / +199.2 ps at SS / TT / FF
+     - yes
+   * - ``g1200``: own checks (floorplan and pins, SLVT at most 32%, scan
+       shift, reset, latency at 128 and 512)
+     - all passed; SLVT 179 of 80,578 cells, 0.22%; latency 387 and 1,357
+       cycles
+     - yes
+   * - ``g1200``: hold at FF at least +10 ps, both modes
+     - +11.5 ps in ``func`` and ``shift`` (+23.3 / +20.3 at SS / TT)
+     - yes
+   * - ``g1200``: cells, utilization, power reported
+     - 80,569 placed cells, 55.1%; 114.8 mW at TT on the workload, of which
+       memories 75.2 mW (estimate) and standard cells 39.7 mW
+     - reported
+   * - Base: SIGNOFF PASS with its goals (placed cells at most 82,000,
+       setup at SS at least +60 ps, cell power below 36.8 mW)
+     - SIGNOFF PASS, ``goals`` 12 of 12; 80,692 placed cells; setup +78.5
+       / +188.9 / +245.2 ps at SS / TT / FF; standard cells 35.3 mW
+       (102.1 mW in all, memories 66.8 mW estimate)
+     - yes
+   * - Base: hold at FF at least +10 ps, both modes
+     - +11.9 ps in ``func`` and ``shift`` (+18.9 / +20.7 at SS / TT)
+     - yes
+   * - Both: whole-die DRC, no marker beyond stock rules
+     - 0 markers outside the stock rules in both grades (219,921 and 219,945 stock markers)
+     - yes
+   * - Both: VIEWS PASS
+     - VIEWS PASS in both grades
+     - yes
+
+Figures of the layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Base: 1,311 hold cells after the tree, 79 at global route, 991 in the
+repair after routing (all ``BUFx2``; the resizer's own ``RSZ-0032`` line
+reads 585, since it counts only the buffers after the one that the repair
+took back, ``runs/route_repair.rst``). Sign-off: clock latency 264.3 ps, skew 80.1 ps, clock slew
+28.6 ps, port skew 30.5 ps at SS; static drop 1.41%; wire length
+265,666 um; utilization 55.1%. Its worst hold at FF is
+``u_fft_inverse/stages[7]`` ``out_imag[13]`` into a memory's
+``wdata_in[27]``. Excerpt: ``runs/signoff_release_1_2_base_excerpt.txt``;
+picture ``runs/layout_base_1_2.png``.
+
+``g1200``: 1,256 hold cells after the tree, 40 at global route, 889 in
+the repair after routing (``RSZ-0032`` reads 589, for the same reason). Sign-off: clock
+latency 250.4 ps, skew 65.2 ps, clock slew 33.2 ps, port skew 27.3 ps at
+SS; static drop 1.59%; wire length 265,849 um; utilization 55.1%. Its
+worst setup is still the DFE's ``history_positive[3]`` to
+``partial_vectors[29]`` (+27.5 ps), and its worst hold at FF
+``u_spectral_mul/out_imag[0]`` into ``u_fft_inverse/stages[1]``
+``stage_in_imag[0]``. Excerpt: ``runs/signoff_release_1_2_g1200_excerpt.txt``;
+picture ``runs/layout_g1200.png``.
+
+Against the layouts of release commit 3448272 the repair added 591 more
+hold buffers in the base grade and 518 more in ``g1200``; placed cells
+rose by 0.7% and 0.6%, and the standard cells' power stayed at 35.3 mW
+(base) and rose from 39.6 to 39.7 mW (``g1200``). The pictures drawn from
+this run's final databases are byte for byte those of the earlier run
+(``runs/layout_base_1_2.png``, ``runs/layout_g1200.png``).
 
 Release run of d8c4a06 and 52dcc2c
 ----------------------------------
+
+An earlier release run, whose layouts are those above. Its sign-off
+verdicts counted for release 1.2 until the run of e46d2ac replaced them.
 
 One fresh clone placed where ``lock`` finds the locked files, with
 ``build/`` a link to an empty folder under ``/var/cache`` and an empty

@@ -470,7 +470,10 @@ Repair stage, before and after (release run of 1.2, d8c4a06)
 ------------------------------------------------------------
 
 Flow extraction and timing of the stage; sign-off's figures of the final
-layouts are in ``runs/release_1_2.rst``.
+layouts are in ``runs/release_1_2.rst``. The release run of e46d2ac, from an
+empty build with the same flow files, gave the same figures and stopped on
+the same pins; its clean route sessions took 34.6 min (base) and 27.5 min
+(``g1200``).
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +514,10 @@ Repair stage, before and after (release-run clone, cd3b4ed)
 -----------------------------------------------------------
 
 Flow extraction and timing of the stage; sign-off's figures of the final
-layouts are in ``runs/release_1_2.rst``.
+layouts are in ``runs/release_1_2.rst``. The release run of e46d2ac, from an
+empty build with the same flow files, gave the same figures and stopped on
+the same pins; its clean route sessions took 34.6 min (base) and 27.5 min
+(``g1200``).
 
 .. list-table::
    :header-rows: 1

@@ -54,3 +54,5 @@ release_1_2_base_52dcc2c,22234ba (base; release run: layout from empty at d8c4a0
 release_1_2_g1200_52dcc2c,22234ba (g1200; release run: layout from empty at d8c4a06; checks at 52dcc2c),signed off (SIGNOFF PASS; --release SIGNOFF PASS; VIEWS PASS; whole-die DRC 0 markers outside stock rules),80569 (placed),10028.8,55.1,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
 probe_hold_take_back,22234ba (base and g1200; release builds of d8c4a06; read-only repair session with RSZ repair_hold debug output),repair only (nothing written): one buffer per grade inserted at the worst endpoint and taken back (base hold5589; g1200 u_spectral_mul/hold5591); Buffers column falls to zero there; RSZ-0032 585 and 589 of 991 and 889,,,,,,,+16.7 and +16.4 (FF; the probe's own timing of the endpoint left; 11.9 and 11.5 after the stage),,,route_repair.rst
 probe_hold_take_back_net,22234ba (base and g1200; release builds of d8c4a06; read-only repair sessions; the endpoint's path and net after the repair),"repair only (nothing written): the taken-back buffer absent from the database and from OpenSTA's netlist in both grades; the flop's output net on estimated parasitics (base 4.2 fF against 2.9 fF extracted, clock-to-output 38.1 against 33.3 ps; g1200 4.8 against 3.2 fF, 40.2 against 36.2 ps); sta::delays_invalid changes nothing (base)",,,,,,,+16.7 and +16.4 (FF; session estimates; 12.0 and 11.7 extracted),,,route_repair.rst
+release_1_2_g1200_e46d2ac,22234ba (g1200; release run of 1.2 from an empty build at the release commit e46d2ac),signed off (make signoff-g1200 SIGNOFF PASS 13373 s; --release SIGNOFF PASS 631 s; VIEWS PASS 437 s; whole-die DRC 0 markers outside stock rules 2857 s),80569 (placed),10028.8,55.1,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+release_1_2_base_e46d2ac,22234ba (base; release run of 1.2 from an empty build at the release commit e46d2ac),signed off (make signoff SIGNOFF PASS 15359 s; --release SIGNOFF PASS 588 s; VIEWS PASS 389 s; whole-die DRC 0 markers outside stock rules 2620 s),80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst

@@ -1,10 +1,9 @@
 # Jaconet-EQ
 
-**Release: 1.2 (commit 52dcc2c). Both grades signed off in the release
-run: base (1,067 MHz) and `g1200` (1,200 MHz) SIGNOFF PASS, also under
-`signoff run --release`, VIEWS PASS, whole-die DRC clean, every target
-met. The layouts were built from an empty build at d8c4a06, whose flow
-files equal 52dcc2c's; the checks ran at 52dcc2c. Releases 1.1 (64ad056)
+**Release: 1.2 (commit e46d2ac). Both grades signed off in the release
+run, made at that commit from an empty build: base (1,067 MHz) and
+`g1200` (1,200 MHz) SIGNOFF PASS, also under `signoff run --release`,
+VIEWS PASS, whole-die DRC clean, every target met. Releases 1.1 (64ad056)
 and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
@@ -31,20 +30,15 @@ The layout of grade `g1200` (release run of 1.2) is drawn in `runs/layout_g1200.
 
 ## Status
 
-Release 1.2 is commit 52dcc2c. Its release run (`runs/release_1_2.rst`)
-was made in one fresh clone placed where `lock` finds the locked files,
-with an empty `build/` and HOME. Both layouts were built from empty in
-that clone at commit d8c4a06, whose repair stage routes the changed nets
-again in a new session when the router stops on `DRT-1231`, with the
-named pin's net as well, and repairs hold to 14 ps (`runs/route_repair.rst`,
-trial 14). At d8c4a06 the base grade's sign-off read SIGNOFF FAIL only
-because `signoff/pending` still listed its hold goal, which the new
-layout meets: sign-off fails a pending row under which nothing fails.
-Commit 52dcc2c removed the row and changes no flow input; at 52dcc2c
-`make signoff`, `signoff run ... --release` and `make views` ran for each
-grade in that clone, with no flow stage run again, and `make drc` of each
-grade ran there at d8c4a06. So no single uninterrupted run from an empty
-build of the release commit itself has run.
+Release 1.2 is commit e46d2ac. Its release run (`runs/release_1_2.rst`)
+was made at that commit in one fresh clone placed where `lock` finds the
+locked files, with an empty `build/` and HOME, from 2026-12-24 23:12 to
+2026-12-25 04:28 UTC without a stop: for each grade `make signoff` (or `make
+signoff-g1200`), `make views`, `signoff run ... --release` and `make drc`.
+Its layouts equal those of an earlier release run built at d8c4a06, whose
+flow files are the same: every sign-off figure but the simulation's run
+time, the views checks and the pictures are identical. The commits after
+e46d2ac change records, documents and probe scripts only.
 
 Both grades meet every target of release 1.2; nothing is pending.
 
@@ -66,12 +60,12 @@ freeze at 54% starting utilization with every flop counted as a scan flop and
 the clock gates and taps included. There is one level: the block is flat, so
 timing across a hierarchy of layouts does not apply.
 
-Figures of the release run of 1.2 (layouts built from empty at d8c4a06,
-sign-off at 52dcc2c), beside release 1.1's:
+Figures of the release run of 1.2 (commit e46d2ac, from an empty build),
+beside release 1.1's:
 
 | Figure | Target of 1.2 | `g1200`, release 1.2 | Base, release 1.2 | Base, release 1.1 | Run |
 |---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18); `--release`: SIGNOFF PASS (671 s) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19); `--release`: SIGNOFF PASS (703 s) | SIGNOFF PASS | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18; 13,373 s from empty); `--release`: SIGNOFF PASS (631 s) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19; 15,359 s from empty); `--release`: SIGNOFF PASS (588 s) | SIGNOFF PASS | sign-off |
 | Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.9 / +199.2 ps at 833 ps | +78.5 / +188.9 / +245.2 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
 | Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
 | Hold cells | reported | 1,256 after the tree, 40 at global route, 889 after routing | 1,311, 79, 991 | 1,323, 84, none | flow log |
@@ -84,17 +78,19 @@ sign-off at 52dcc2c), beside release 1.1's:
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | sign-off (bench) |
 | Own checks | pass | passed | passed | passed | `make signoff` recipe |
 | Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,945 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,921 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS PASS (456 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (443 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (437 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (389 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
 
 ## Rebuilding a release
 
-Release 1.2: check out commit 52dcc2c in a fresh clone and run `make
+Release 1.2: check out commit e46d2ac in a fresh clone and run `make
 signoff`, `make signoff-g1200`, `make views`, `make views-g1200` and
 `make drc` (with `SIGNOFF_VARIANT=g1200` for the grade). The two `make
 signoff` commands can share the clone, since their routes take turns
-through the route lock; but keep to one sign-off run at a time while the
-whole-die DRCs run: in the release run, two sign-off runs and two DRCs at
-once ran out of the machine's 47 GB. Releases 1.1 and 1.0 are rebuilt as below.
+through the route lock; in the release run each grade ran its commands
+one after the other, so that at most two heavy steps ran at once (two
+sign-off runs and two DRCs at once ran out of the machine's 47 GB in an
+earlier run). The release run took 5 h 16 min on this machine. Releases 1.1
+and 1.0 are rebuilt as below.
 
 ## Release 1.1
 
@@ -125,8 +121,8 @@ grade's final layout and read them back. They are not committed:
 
 `doc/integration.rst` is the chip team's guide: grades, placement, supply,
 clock, timing, reset, packets, scan, latency and the estimates. Its layout
-figures are those of release 1.1 (base grade) unless a table names
-release 1.2 or `g1200`. The open items below hold for both grades.
+figures are those of the release run of 1.2, for both grades where they
+differ. The open items below hold for both grades.
 
 ## Layout of the repository
 
@@ -167,8 +163,8 @@ to its constraints and floorplan (`signoff run --early` with the grade's
 configuration, which includes `lock`, and `scripts/check_floorplan.py`).
 `.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
 before the second grade was added, it passed in 620 s with the default
-thread counts. With the second grade, CI's own run of commit 00ccc30 passed
-in 922 s; that time was not measured on this machine.
+thread counts. With the second grade, CI's own run of commit e46d2ac passed
+in 812 s; that time was not measured on this machine.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of the final layout
@@ -205,17 +201,16 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Repair route and `DRT-1231` | In every build of both grades at a 14 ps hold margin, and in every base build at 12 ps, the repair's route of the changed nets stopped at the start of its third pass on `DRT-1231` (a pin without access point), each time on a scan flop's `SI` or `SE` pin that the repair did not touch. The stage then routes again in a new session with the named pin's net removed too; in the release run the base grade needed three sessions (33.3 min for the clean one) and `g1200` two (29.6 min). In the release builds of d8c4a06 none of the three named flops had a new or moved cell within 0.3 um, and only `g1200`'s had a changed net (its `SI`, now driven by a hold buffer; the named pin was `SE`) (`scripts/instance_report.py`). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
-| Release 1.2 | Released at 52dcc2c with both grades signed off. The layouts were built from empty at d8c4a06 and the checks ran at 52dcc2c (which changes no flow input), in one clone; no uninterrupted run from an empty build of 52dcc2c itself has run (`runs/release_1_2.rst`). It takes about six hours on this machine |
+| Repair route and `DRT-1231` | In every build of both grades at a 14 ps hold margin, and in every base build at 12 ps, the repair's route of the changed nets stopped at the start of its third pass on `DRT-1231` (a pin without access point), each time on a scan flop's `SI` or `SE` pin that the repair did not touch. The stage then routes again in a new session with the named pin's net removed too; in the release run the base grade needed three sessions (34.6 min for the clean one) and `g1200` two (27.5 min), on the same pins as in the earlier build of d8c4a06. In those builds none of the three named flops had a new or moved cell within 0.3 um, and only `g1200`'s had a changed net (its `SI`, now driven by a hold buffer; the named pin was `SE`) (`scripts/instance_report.py`). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
 | Hold repair takes one buffer back | In each grade the repair after routing inserts a buffer at the worst endpoint and takes it out again, and then times the driver's net on estimated parasitics (4.2 fF against 2.9 fF extracted in the base grade), which read the endpoint as repaired (16.7 ps), so that endpoint stays the grade's worst hold at FF (base 11.9 ps at a memory's `wdata_in[27]`, `g1200` 11.5 ps; margin 14 ps). The resizer's `Buffers` column falls to zero at that moment, which is why `RSZ-0032` reads 585 and 589 against the 991 and 889 buffers in the databases. Found by a probe with the resizer's debug output (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`); the reason for the take-back is not known. Both grades meet the +10 ps goal with it; a second hold repair after timing again has not run |
-| Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 25 min: in the release run the base grade's repair took two stopped sessions and a clean one of 33.3 min, `g1200`'s one stopped and a clean one of 29.6 min |
+| Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 26 to 29 min: in the release run the base grade's repair took two stopped sessions and a clean one of 34.6 min, `g1200`'s one stopped and a clean one of 27.5 min, and the two grades' routes, which take turns through the route lock, held it from 23:35 to 03:05 of the run |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures from the release run's layouts, written with `signoff run ... --record` on each in the release-run clone at 52dcc2c after the release checks (SIGNOFF PASS, 28 passed with `record` itself not applicable); the release checks had matched the earlier layouts' record within 2% (19 of 19 and 18 of 18) |
+| Record figures | `runs/signoff.csv` holds both configurations' figures, written with `signoff run ... --record` on each from the layouts built at d8c4a06, which equal the release run's; the release run's `record` check compared its figures with them: 19 of 19 (base) and 18 of 18 (`g1200`) |
 | CI time | CI passed in 812 s on commit e46d2ac (its own report); not measured on this machine |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
-| Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release run of 1.1 it passed (3 of 3 items) |
+| Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release runs of 1.1 and 1.2 it passed (3 of 3 items) |
 | Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1, 80,692 in the base grade and 80,569 in `g1200` of release 1.2, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
