@@ -31,6 +31,9 @@ module stream_in (
   logic         record_closing;
   logic         record_closed;
   logic         record_closed_next;
+  logic         config_closing;
+  logic         config_closed;
+  logic         config_closed_next;
 
   logic         pin_clock;
   logic         pin_load;
@@ -84,6 +87,20 @@ module stream_in (
       record_closed <= 1'b0;
     end else begin
       record_closed <= record_closed_next;
+    end
+  end
+
+  // Hold the port closed from a configuration packet's last word until the
+  // buffer is empty, so that every command of the packet has been applied and
+  // the next record's first word is accepted with nothing ahead of it
+  assign config_closing = accept & s_axis_tlast & word_config;
+  assign config_closed_next = config_closing | (config_closed & (occupancy != 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      config_closed <= 1'b0;
+    end else begin
+      config_closed <= config_closed_next;
     end
   end
 
@@ -195,7 +212,7 @@ module stream_in (
   // Drive tready from a register
   // The rst_n pin and its register clear it ahead of the clones, so that no word
   // is taken in a cycle whose edge resets the logic behind the port.
-  assign ready_next = reset_pin & reset_early & reset_n & ~record_closed_next & room;
+  assign ready_next = reset_pin & reset_early & reset_n & ~record_closed_next & ~config_closed_next & room;
 
   always_ff @(posedge clk) begin
     s_axis_tready <= ready_next;
