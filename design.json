@@ -60,7 +60,6 @@
       "+test=dfe_growth",
       "+test=full_scale",
       "+test=config_errors",
-      "+test=config_then_record",
       "+test=reset_mid",
       "+test=reset_edges"
     ]

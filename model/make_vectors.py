@@ -171,7 +171,24 @@ def case_back_to_back():
                       threshold=960, error_limit=64, tap_init=[2048, -1024, 0, 0, 0, 0, 0, 512])
     stimulus.configure(spectral.delay_response(256, 37, 0.995), second, response_name="delay37")
     stimulus.record(random_record(rng, 16, -90, 90))
-    return stimulus, [("config_before_record", "0 0 1")]
+
+    # Response writes at one word a cycle, then at once a two-word record at
+    # one word a cycle, which the rate contract allows
+    stimulus.configure(channel_response(256), CHANNEL_SETTINGS, response_name="ctle")
+    stimulus.record(channel_record(rng, 8), gaps=[0])
+    stimulus.record(channel_record(rng, 16))
+
+    # A new response alone, then at once a longer record whose first three
+    # words come at one word a cycle and the rest one every 16 cycles
+    stimulus.configure(spectral.delay_response(256, 37, 0.995), None, response_name="delay37")
+    stimulus.record(channel_record(rng, 96), gaps=[0, 0] + [packets.RECORD_GAP] * 21)
+
+    # Registers alone, then at once a record at the usual rate
+    changed = Settings(**vars(CHANNEL_SETTINGS))
+    changed.phase = 2
+    stimulus.configure(None, changed)
+    stimulus.record(channel_record(rng, 40))
+    return stimulus, [("config_before_record", "0 0 1 1 0 1 1")]
 
 
 def case_stalls():
@@ -338,29 +355,6 @@ def case_reset():
     return stimulus, [("replay_after_reset", 1)]
 
 
-def case_config_then_record():
-    rng = np.random.default_rng(112)
-    stimulus = Stimulus("config_then_record")
-
-    # Response writes at one word a cycle, then at once a two-word record at
-    # one word a cycle, which the rate contract allows
-    stimulus.configure(channel_response(256), CHANNEL_SETTINGS, response_name="ctle")
-    stimulus.record(channel_record(rng, 8), gaps=[0])
-    stimulus.record(channel_record(rng, 16))
-
-    # A new response alone, then at once a longer record whose first three
-    # words come at one word a cycle and the rest one every 16 cycles
-    stimulus.configure(spectral.delay_response(256, 37, 0.995), None, response_name="delay37")
-    stimulus.record(channel_record(rng, 96), gaps=[0, 0] + [packets.RECORD_GAP] * 21)
-
-    # Registers alone, then at once a record at the usual rate
-    changed = Settings(**vars(CHANNEL_SETTINGS))
-    changed.phase = 2
-    stimulus.configure(None, changed)
-    stimulus.record(channel_record(rng, 40))
-    return stimulus, []
-
-
 def case_length(length, seed):
     rng = np.random.default_rng(seed)
     stimulus = Stimulus(f"length{length}", length)
@@ -380,7 +374,6 @@ CASES = {
     "full_scale": case_full_scale,
     "config_errors": case_config_errors,
     "reset": case_reset,
-    "config_then_record": case_config_then_record,
     "length128": lambda: case_length(128, 110),
     "length512": lambda: case_length(512, 111),
 }
