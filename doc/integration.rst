@@ -383,7 +383,9 @@ after any cycle with ``rst_n`` low.
 
 A reset during a record abandons the record. No further beat of it is
 presented, and no status word. The registers return to their reset values,
-and the response memory keeps its contents. The response memory has no reset,
+and the response memory keeps its contents. A reset during a configuration
+packet discards the words not yet applied and may leave a response word
+written in part, so reload the response before the next record. The response memory has no reset,
 so after power-up you must load the whole response before the first record.
 
 Records and configuration packets
@@ -395,10 +397,14 @@ the packet. A record word carries 16 samples of 8 bits, and a record holds
 from 1 to 2\ :sup:`28` words.
 
 The block takes one sample a cycle, so you may offer at most T/16 + 4 words in
-any T cycles of a record. The four words of the input buffer absorb the burst.
-A late word only stalls the block, and the output comes later but unchanged.
-If you offer more, ``tready`` falls until a word leaves the buffer, no word is
-lost, and the status word reports ``rate_exceeded``.
+any T cycles of a record, counted from the cycle in which its first word is
+accepted. The input buffer, with five places, absorbs the burst. A late word
+only stalls the block, and the output comes later but unchanged. If you offer
+more, the buffer may fill: once all five places hold record words,
+``tready`` falls until a word leaves the buffer, no word is lost, and the
+status word reports ``rate_exceeded``. A record that starts with five words at
+one word a cycle, one over the contract, is still taken with neither; six set
+the flag and drop ``tready``.
 
 ``s_axis_tready`` falls in the cycle after the record's last word is accepted,
 and stays low while the block flushes the record, about one latency plus up to
@@ -408,11 +414,14 @@ word, with ``m_axis_tlast`` on the last, then the status word with
 the fabric must take every beat in the cycle in which ``m_axis_tvalid`` is
 high.
 
-A configuration packet is taken only between records and is applied in full
-before the next record starts. Each word is one command: a register write
-(0x01) sets the DFE phase, adaptation, step, slicer levels, error limit or
-initial taps, and a response write (0x02) loads four bins of the spectral
-response and takes four cycles. The host must load a response that meets the
+A configuration packet is taken only between records. ``s_axis_tready`` falls
+in the cycle after the packet's last word is accepted and rises once the
+packet has been applied, so a record that you offer right after it is
+accepted with the input buffer empty and has the stated latency. Each word is
+one command: a register write (0x01) sets the DFE phase, adaptation, step,
+slicer levels, error limit or initial taps in one cycle, and a response write
+(0x02) loads four bins of the spectral response and takes four cycles. An
+ignored word takes one cycle. The host must load a response that meets the
 host response contract of the interface document (real impulse response, at
 most N/2 + 1 taps, peak gain at most 1). The command fields, the register map
 and the status word are in the interface document, sections Configuration

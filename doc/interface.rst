@@ -159,17 +159,20 @@ Rate contract
 
 The block takes one sample per advancing cycle, so the source must offer a
 record's words at most once in 16 cycles on average. Over any stretch of T
-cycles within a record the source may offer at most T/16 + 4 words; the four
-words of the input buffer absorb the burst. If the source is late, the block
-stalls and the output is unchanged, only later.
+cycles within a record, from the cycle in which its first word is accepted,
+the source may offer at most T/16 + 4 words; the input buffer absorbs the
+burst. If the source is late, the block stalls and the output is unchanged,
+only later.
 
-The stretch starts once the configuration packets ahead of the record have
-been applied, since their words occupy the same buffer.
-
-If the source offers more words than this, the input buffer fills and
-``tready`` falls until a word leaves it. No word is lost, and the status flag
-``rate_exceeded`` is set. Apart from this case, ``tready`` falls only between
-records.
+The input buffer has five places: the pin register, three queue entries and
+the head. If the source offers more words than the contract allows, the buffer
+may fill. Once all five places hold record words, ``tready`` falls until a word
+leaves the buffer, no word is lost, and the status flag ``rate_exceeded`` is
+set. A source that exceeds the contract by less than one word may not fill the
+buffer: a record that starts with a burst of five words at one word a cycle is
+taken with neither the flag nor a drop of ``tready``, and a burst of six sets
+the flag and drops ``tready``. Apart from this case, ``tready`` falls only
+between records.
 
 Between records
 ~~~~~~~~~~~~~~~
@@ -180,8 +183,11 @@ one latency plus up to one frame (N cycles), and rises once the record's last
 data word and its status packet have been presented. Words that the source
 offers in this time wait at the pins and are accepted once ``tready`` rises.
 
-Configuration packets do not drop ``tready``, except when the input buffer is
-full. They are applied in order, before any record that follows them.
+Within a configuration packet, ``tready`` falls while the input buffer is
+full. It falls in the cycle after the packet's last word is accepted and stays
+low until every command of the packet has been applied, so packets are applied
+in order and the first word of a record that follows is accepted with the
+input buffer empty.
 
 Output stream
 -------------
@@ -205,7 +211,8 @@ Status word
      - Meaning
    * - [20k - 1 : 20k - 20], k = 1 ... 8
      - ``tap`` k
-     - Final value of tap k, 20-bit signed, 8 fractional bits
+     - Final value of tap k, after the update of the record's last UI, 20-bit
+       signed, 8 fractional bits
    * - [183 : 160]
      - ``error_count``
      - UIs of the record whose slicer error exceeded ``error_limit``, saturating
@@ -220,7 +227,7 @@ Status word
      - A word's ``tuser`` differed from its packet's first word
    * - [187]
      - ``rate_exceeded``
-     - The input buffer filled during a record
+     - All five places of the input buffer held record words
    * - [191 : 188]
      - reserved
      - Zero
@@ -253,7 +260,8 @@ Each word of a configuration packet is one command, in bits [127:120].
 A register write to an address not in the table below, or a response write
 with w at or above N/4 (or with bit 119 set), is ignored and sets
 ``bad_address``. A response write takes four cycles, so ``tready`` may fall
-briefly during a long configuration packet.
+briefly during a long configuration packet. A register write or an ignored
+word takes one cycle.
 
 Registers
 ~~~~~~~~~
@@ -336,8 +344,8 @@ Where requests meet
    * - Words offered during the flush
      - Held at the pins by ``tready`` low, accepted in order afterwards
    * - Configuration packet followed at once by a record
-     - The packet is applied completely before the record's first sample enters
-       the framer
+     - The record's first word is accepted once the packet has been applied
+       (Between records), and the record's latency is the stated one
    * - Two writes to one register in a packet
      - The later word wins
    * - Response write and a frame read of the response memory
@@ -346,6 +354,9 @@ Where requests meet
      - The record is abandoned. No further beat of it is presented, and no
        status word. Registers return to their reset values, the response
        memory keeps its contents, and the next word accepted starts a new packet
+   * - ``rst_n`` low during a configuration packet
+     - Words not yet applied are discarded, and a response word may be left
+       written in part. Reload the response before the next record
    * - ``rst_n`` low with the source holding ``tvalid``
      - ``tready`` is low in the cycle after the first cycle with ``rst_n`` low,
        so at most the word offered in that first cycle is accepted, and it is

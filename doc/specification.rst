@@ -32,7 +32,7 @@ only, so a stall freezes the whole pipeline and changes no value.
      - Latency (advancing cycles)
    * - Input
      - ``stream_in``
-     - Registers the stream at the pins, holds four words, drives ``tready``
+     - Registers the stream at the pins, holds five words, drives ``tready``
      - flops
      - not in the advance timeline
    * - Record control
@@ -318,10 +318,23 @@ Accuracy
 The 12-bit forward transform sets the noise floor. With full-scale random
 input and a flat response, the error of g against exact convolution is about
 1.0 input LSB RMS at N = 256 (about 15 units of g), 0.7 at 128 and 1.45 at 512,
-with peaks near 4, 3 and 7 input LSB. The reference model's check against
-direct convolution holds the RMS error below 2 input LSB and the peak below
-8 input LSB at every length. Responses that break the host contract fail it by
-far (a one-sided response gives an RMS error of 51 input LSB).
+at any record length. The peak error grows with the record's length, since a
+longer record meets more of the rare inputs whose roundings add up. On records
+of 32 N samples the peaks are near 4, 3 and 7 input LSB at N = 256, 128 and
+512, and the reference model's check against direct convolution, which uses
+such records, holds the RMS error below 2 input LSB and the peak below 8 input
+LSB at every length. Responses that break the host contract fail it by far (a
+one-sided response gives an RMS error of 51 input LSB).
+
+On records of 2^18 samples (``scripts/accuracy_long.py``, output in
+``runs/accuracy_long_records.txt``) the peak was at most 4.1 input LSB at
+N = 128 and 5.8 at N = 256 in 100 records each, with the flat response, a pure
+delay of N/2 and the CTLE-like response. At N = 512 the median peak of a
+record is 7.1 input LSB with the flat response or the delay, 6 to 7% of
+records reach 8 or more, and the largest of 1,500 records was 10.1 (flat) and
+9.8 (delay). The specified figure at N = 512 is a peak below 12 input LSB on
+records of up to 2^18 samples; it is measured, not a bound, and leaves about
+2 input LSB above the largest peak seen.
 
 DFE
 ---
@@ -416,9 +429,10 @@ that.
      - 1696
 
 The testbench measures 709 cycles on every stall-free record at N = 256, and
-the latency script measures the other two lengths. A record whose first word
-arrives while response writes of an earlier configuration packet are still
-being applied waits for them, which counts as an input stall.
+the latency script measures the other two lengths. A record's first word is
+accepted only once every configuration packet ahead of it has been applied
+(interface document, section Between records), so a record that follows a
+packet at once has the same latency.
 
 Advance rules
 -------------
@@ -617,8 +631,10 @@ below the west half of the pin row and the reorder memory below the east
 half, with the DFE and the output packer between them. Every macro's pins
 (all on its left edge, M4) face the logic that uses it (orientation MY on the
 west side, R0 on the east), and a soft blockage of 3.24 um in front of the
-pins leaves room for hold buffers. Macro corners snap to 0.432 um in x and
-2.16 um in y.
+pins leaves room for hold buffers. Macro corners snap to 2.16 um in y, and in
+x to 0.432 um from the core's west edge, except the inverse transform's 64-
+and 128-point register files, which stand against the core's east edge on the
+0.054 um site grid (x = 203.31 um).
 
 Power grid
 ----------
