@@ -58,12 +58,21 @@ foreach net [$block getNets] {
 # global route, and a route of the whole die if the route of the changed
 # nets fails: in the release run of 1.2 at a 12 ps margin, the route of the
 # changed nets lost 0.5 ps of FF hold in grade g1200 (11.5 ps at sign-off),
-# and the whole-die route 2.5 ps in the base grade (9.5 ps). Hold cells
-# keep 60 ps of setup at SS, the release's setup target.
+# and the whole-die route 2.5 ps in the base grade (9.5 ps).
+# Setup is repaired to the grade's target at SS with 10 ps over it for the
+# same route: the base grade's goal is +60 ps, so it is repaired to 70 ps,
+# and grade g1200 has no goal above 0. Hold cells keep that setup, and in
+# grade g1200 60 ps of it, which its worst paths are already below.
 set hold_margin 14
-set setup_reserve 60
+if { $::env(FLOW_GRADE) eq "base" } {
+  set setup_margin 70
+  set setup_reserve 70
+} else {
+  set setup_margin 0
+  set setup_reserve 60
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_reserve -verbose
 
 # Place only the new and resized cells
