@@ -72,6 +72,8 @@ if { $::env(FLOW_GRADE) eq "base" } {
   set setup_reserve 60
 }
 global_route -start_incremental
+source flow/route_repair_ports.tcl
+balance_port_registers [expr {0.03 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_reserve -verbose
 

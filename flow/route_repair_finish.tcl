@@ -18,6 +18,10 @@ set spef $results/5_3_repair.spef
 annotate $results/5_3_repair.odb $spef
 time_routed $spef
 report_slacks after
+source flow/route_repair_ports.tcl
+foreach corner {slow fast} {
+  report_port_registers $corner
+}
 report_tns -max -digits 1
 report_checks -path_delay min -corner fast -format end -digits 1 -group_path_count 10
 report_checks -path_delay min -corner fast -format end -digits 1 -group_path_count 100000 > $reports/5_3_repair_hold_after.txt
