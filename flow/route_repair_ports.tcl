@@ -8,17 +8,16 @@
 # control registers, reset_early and two scan-chain ends 48 to 51 ps after
 # the mean at SS, over the 46.85 ps limit of the base grade.
 #
-# For each such register whose arrival at SS lies more than a threshold
-# (3% of the period) after the mean, this moves its clock pin from its leaf
-# buffer to a new buffer of the same size. The new buffer is driven from the
-# first net up the same tree that the clock reaches a buffer stage (30 ps)
-# or more before the mean; a new buffer hung from the leaf's own input net
-# gained nothing in a probe, since that net is already as late as the mean.
-# Only the ungated register tree is touched, so every register stays on the
-# same ungated clock. The new buffers stand at their registers' centre; the
-# stage's detailed placement legalizes them, its repairs then see the moved
-# clocks, and its route takes every changed net. Early port registers are
-# only reported.
+# The leaf buffers of the ungated register tree that clock a port register
+# more than a threshold (3% of the period) after the mean at SS are swapped
+# to the SLVT flavour of the same buffer, whose layout differs only in its
+# threshold-voltage implant, so no wire changes and every register stays
+# on its leaf. The swap runs before the stage notes its nets, so it
+# reroutes nothing, and the timing after it rests on the extracted wires.
+# Hanging the late registers on new buffers from a trunk net, tried first,
+# brought them near the mean but loaded the trunk and made half the tree
+# 19 ps later once routed, which cost setup and hold across the block.
+# Early port registers are only reported.
 
 # Arrival of the clock at a register's clock pin at a corner, in ps: the
 # midpoint of its earliest and latest propagated arrival, as the mean is
@@ -79,12 +78,11 @@ proc clock_iterm {inst} {
   return ""
 }
 
-set ::stage_allowance 30
 proc balance_port_registers {threshold} {
   set block [ord::get_db_block]
   set mean [mean_clock_arrival clk slow]
   set registers [port_registers]
-  puts [format "route_repair: %d port registers, mean clock arrival %.1f ps at SS, moving those more than %.1f ps after it" \
+  puts [format "route_repair: %d port registers, mean clock arrival %.1f ps at SS, speeding the leaves of those more than %.1f ps after it" \
     [dict size $registers] $mean $threshold]
   set groups [dict create]
   set worst_before -1e9
@@ -113,59 +111,28 @@ proc balance_port_registers {threshold} {
   }
   puts [format "route_repair: largest port register offset before %.1f ps" $worst_before]
 
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set moved {}
   set count 0
   dict for {leaf_name iterms} $groups {
     set leaf [$block findInst $leaf_name]
-    # Walk up the ungated tree to the first net that the clock reaches at
-    # least a buffer stage (the stage_allowance) before the mean
-    set parent [[$leaf findITerm A] getNet]
-    while {1} {
-      set driver [$parent getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set driver_inst [$driver getInst]
-      set reached [clock_pin_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] slow]
-      if {$reached eq ""} {
-        break
-      }
-      puts [format "route_repair: %s reaches %s at %+.1f ps from the mean" $leaf_name [$parent getName] [expr {$reached - $mean}]]
-      if {$reached <= $mean - $::stage_allowance} {
-        break
-      }
-      set upper [[$driver_inst findITerm A] getNet]
-      if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} {
-        break
-      }
-      if {![regexp {clk_regs} [[[$upper getFirstOutput] getInst] getName]]} {
-        break
-      }
-      set parent $upper
+    set master_name [[$leaf getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} faster_name]} {
+      puts "route_repair: $leaf_name is $master_name already, left"
+      continue
     }
-    set buffer [odb::dbInst_create $block $master "clkbuf_port_$count"]
-    set net [odb::dbNet_create $block "clock_port_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set faster [[ord::get_db] findMaster $faster_name]
+    if {$faster eq "NULL"} {
+      utl::error FLW 788 "route_repair: no master $faster_name for $leaf_name"
     }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    puts "route_repair: clkbuf_port_$count from [$parent getName] (the input of $leaf_name) drives [llength $iterms] registers"
+    $leaf swapMaster $faster
     incr count
+    puts "route_repair: $leaf_name from $master_name to $faster_name, for [llength $iterms] port registers"
   }
-  global_connect
-  puts "route_repair: $count port clock buffers added, [llength $moved] registers moved"
+  if {$count > 0} {
+    foreach corner {slow fast} {
+      report_port_registers $corner
+    }
+  }
+  puts "route_repair: $count leaf buffers swapped to SLVT"
 }
 
 # Report the port registers farthest from the mean at a corner
