@@ -67,8 +67,10 @@ reading of the plan, and D1 onwards from the specification work itself.
        tail still reads it.
      - high
      - ``tready`` falls in the cycle after the record's ``tlast`` transfer and
-       stays low until the flush ends.
-     - ``test=back_to_back``
+       stays low until the flush ends, and after a configuration packet's last
+       word until the packet has been applied.
+     - ``test=back_to_back`` (records and configuration packets each followed
+       at once by a record, latency equality on every record)
    * - R7
      - A flush that stops at the last output word leaves the framer mid-frame,
        so the next record enters every stage out of step.

@@ -846,7 +846,19 @@ Timing repair after routing
 
 Both grades repair setup and then hold once more on the routed layout,
 timed on parasitics extracted at both corners. Only the nets that the
-repair touched are routed again, in a session of the router's own. The
+repair touched are routed again, in a session of the router's own.
+
+Before that repair, the stage brings late port registers nearer the mean
+clock arrival, which sign-off holds them to within 5% of the period: each
+leaf buffer of the ungated register tree that clocks a port register more
+than 3% of the period after the mean at SS is swapped to the SLVT flavour
+of the same buffer. The swap changes no wire. The setup repair works to
+70 ps at SS in the base grade (its +60 ps goal and 10 ps for the route)
+and to 0 in ``g1200``.
+
+A second round extracts the routed result again and, only where hold at
+either corner is under 10 ps or the base grade's setup at SS under 60 ps,
+repairs and routes once more with the same margins. The
 router can stop on a pin without an access point (``DRT-1231``) on a net
 that the repair did not touch; a new session then removes that net's
 wires as well and routes again, up to three sessions. If those fail, a
@@ -865,19 +877,22 @@ which the repair can only estimate until the layout is extracted again,
 and a whole-die route if the route of the changed nets fails. At a 12 ps
 margin, the route of the changed nets left 11.5 ps at FF in grade
 ``g1200``, and the whole-die route 9.5 ps in the base grade.
-Hold cells keep 60 ps of setup at SS.
+Hold cells keep 70 ps of setup at SS in the base grade and 60 ps in
+``g1200``.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 22234ba: the files under ``rtl/`` and
-``sim/macros/`` are unchanged from that commit on. Its synthesized netlist
+The RTL was frozen at commit 22234ba. Since then the files under ``rtl/`` and
+``sim/macros/`` have changed once, at commit 7d10d8d: ``stream_in`` keeps
+``tready`` low from a configuration packet's last word until the packet has
+been applied (see Latency). The frozen commit's synthesized netlist
 has 77,557 cells (6,703 flops, 63 clock gates), and the outline above, sized
 from it at 54% starting utilization with every flop counted as a scan flop
 and the clock gates and taps included (finding R9), is 213.84 x 106.92 um,
 22,863.8 um2 (core 209.52 x 102.60 um, 21,496.8 um2). A later RTL change
 needs a reason from a report, a review or a failing test, and is listed with
-it in the README.
+it in the README. The outline stays fixed across such changes.
 
 There is one level: the block is implemented flat, with no hardened
 partition, so timing across a hierarchy of layouts does not apply.

@@ -56,3 +56,6 @@ probe_hold_take_back,22234ba (base and g1200; release builds of d8c4a06; read-on
 probe_hold_take_back_net,22234ba (base and g1200; release builds of d8c4a06; read-only repair sessions; the endpoint's path and net after the repair),"repair only (nothing written): the taken-back buffer absent from the database and from OpenSTA's netlist in both grades; the flop's output net on estimated parasitics (base 4.2 fF against 2.9 fF extracted, clock-to-output 38.1 against 33.3 ps; g1200 4.8 against 3.2 fF, 40.2 against 36.2 ps); sta::delays_invalid changes nothing (base)",,,,,,,+16.7 and +16.4 (FF; session estimates; 12.0 and 11.7 extracted),,,route_repair.rst
 release_1_2_g1200_e46d2ac,22234ba (g1200; release run of 1.2 from an empty build at the release commit e46d2ac),signed off (make signoff-g1200 SIGNOFF PASS 13373 s; --release SIGNOFF PASS 631 s; VIEWS PASS 437 s; whole-die DRC 0 markers outside stock rules 2857 s),80569 (placed),10028.8,55.1,0.22,+27.5 (SS),0,+11.5 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
 release_1_2_base_e46d2ac,22234ba (base; release run of 1.2 from an empty build at the release commit e46d2ac),signed off (make signoff SIGNOFF PASS 15359 s; --release SIGNOFF PASS 588 s; VIEWS PASS 389 s; whole-die DRC 0 markers outside stock rules 2620 s),80692 (placed),10037.3,55.1,0.22,+78.5 (SS),0,+11.9 (FF),,0 (router); 0 deck markers outside 15 stock rules,release_1_2.rst
+layout_868b067_base,7d10d8d (base; make signoff from an empty build at 868b067),"GDS and whole sign-off: SIGNOFF FAIL (clocks: port skew 51.1 ps over 46.85 at SS, 10 of 354 port registers; goals and record: setup +48.2 ps at SS under the +60 ps goal)",80167 (placed),9998.7,55.0,,+48.2 (SS; sign-off),0,+11.3 (FF; sign-off),,0 (router),layout_stream_in.rst
+layout_868b067_g1200,7d10d8d (g1200; make signoff-g1200 from an empty build at 868b067),"repair stage (stopped in its second route session after DRT-1231); flow read +21.6 ps setup at SS and a port register 45.4 ps after the mean (limit 41.65)",,,,,+21.6 (SS; flow before repair),,+7.6 (FF; flow before repair),,,layout_stream_in.rst
+layout_bcc0d5c_base,7d10d8d (base; repair stage at bcc0d5c on run 1's detailed route),"repair stage and final; port registers on new buffers from the trunk: largest offset 27.9 ps, but the trunk's load made half the register tree 19 ps later: setup +55.5 ps at SS, hold +3.8 ps at FF (flow, extracted); sign-off stopped",,,,,+55.5 (SS; flow),,+3.8 (FF; flow),,0 (router),layout_stream_in.rst
