@@ -48,8 +48,14 @@ The port budgets of ``g1200`` are the base budgets scaled by 833/937
 stream 333 ps), and its views carry them. Where a table gives one figure,
 it is the base grade's; tables that differ between the grades give both.
 
-Which views to take: both grades' views of release 1.2 (commit e46d2ac,
-``make views`` and ``make views-g1200`` in a fresh clone of it). Both
+Which views to take: release 1.2 (commit e46d2ac, ``make views`` and
+``make views-g1200`` in a fresh clone of it) is the signed-off release of
+both grades, but its RTL lets ``s_axis_tready`` fall inside a record that
+follows response writes at once, which the current RTL (commit 7d10d8d)
+mends, so that the packet rules of the interface document hold. The
+current base layout is signed off (README, Status); its views are written
+by ``make views`` at the current commit. The layout figures in this guide
+are release 1.2's. Both
 grades are signed off in that release, with hold at FF of +11.9 ps (base)
 and +11.5 ps (``g1200``) in both modes, over the +10 ps that this block
 keeps because flat chip timing may read hold inside the block 4 to 6 ps

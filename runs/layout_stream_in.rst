@@ -129,3 +129,34 @@ Run 3: repair stage of both grades at efc9d85
 The same clone at efc9d85, with run 1's stages up to detailed route (the
 stamps again matched for all but the repair stage). ``make signoff`` and
 ``make signoff-g1200`` started at 15:46.
+
+Base grade. First round: 4 leaf buffers swapped to SLVT, largest port
+register offset at SS from +50.7 to +44.1 ps (limit 46.85); 1,007 cells
+added and 1 resized, 2,003 nets routed again clean in one session (37.3
+min). On the routed layout:
+
+.. code-block:: text
+
+   route_repair: after func slow setup 69.7 hold 21.9 ps
+   route_repair: after func fast setup 267.5 hold 11.3 ps
+   route_repair: port register at slow +44.4 ps from the mean: u_fft_forward/stages[2].twiddle_after.twiddle/address[11]$_SDFFE_PN0P_
+
+Second round: both goals met, nothing repaired; its route session, which
+only hands the layout on, waited about 20 min for the lock that
+``g1200``'s route held (93f55fd removes that wait). ``make signoff``
+exited 0 at 17:45 (7,167 s): SIGNOFF PASS, 29 passed, ``lock`` 3 of 3,
+``goals`` 12 of 12, ``record`` 19 of 19; own checks passed (floorplan and
+pins, SLVT 139 of 80,174 cells, 0.17%, scan shift of 8 chains with the
+``scan_en`` change failing as it must, reset, latency 387 and 1,357 cycles
+at lengths 128 and 512) (``runs/signoff_efc9d85_base_excerpt.txt``).
+
+.. code-block:: text
+
+   pass  port_skew/func/SS/clk: 0.044439 ns (at most 0.04685), u_fft_forward/stages[2].twiddle_after.twiddle/address[11]$_SDFFE_PN0P_/CLK at 0.3011, mean 0.2567; 0 of 354 port registers over
+   figures: setup_slack_ns=0.069658 hold_slack_ns=0.011302 power_mw=102.33 cell_power_mw=35.548 synth_cells=76813
+
+Setup at SS, TT and FF +69.7, +211.3 and +267.5 ps; hold in both modes
++21.6, +20.8 and +11.3 ps; 80,165 placed cells, 55.0%; power 102.3 mW at
+TT (memories 66.8, an estimate; cells 35.5); IR drop 1.41% (VDD) and
+1.15% (VSS); clock latency 256.7 ps, skew 85.3 ps, slew 29.3 ps; wire
+265,082 um; 0 router violations. Picture: ``runs/layout_base_efc9d85.png``.

@@ -1,10 +1,10 @@
 # Jaconet-EQ
 
-**Release: 1.2 (commit e46d2ac). Both grades signed off in the release
-run, made at that commit from an empty build: base (1,067 MHz) and
-`g1200` (1,200 MHz) SIGNOFF PASS, also under `signoff run --release`,
-VIEWS PASS, whole-die DRC clean, every target met. Releases 1.1 (64ad056)
-and 1.0 (68c24aa) stay buildable.**
+**Release: 1.2 (commit e46d2ac), signed off in both grades. Since then the
+RTL has changed once (commit 7d10d8d, `stream_in`: `s_axis_tready` stays
+low after a configuration packet until it has been applied), and both
+grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` is laid out and in its repair stage, not yet signed off. Releases 1.1
+(64ad056) and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
 of an oscilloscope acquisition ASIC. It filters records of 8-bit samples with a
@@ -14,9 +14,9 @@ eight-tap decision-feedback equalizer adapted by sign-data LMS, and returns
 12-bit samples over AXI4-Stream. It is one flat ASAP7 block with nine SRAM
 macros, built in two speed grades: 1.067 GHz (937 ps) and 1.2 GHz (833 ps).
 
-![Final layout of the base grade (release run of 1.2), coloured by unit](runs/layout_base_1_2.png)
+![Final layout of the base grade (run 3 of the current layouts, repair stage at efc9d85), coloured by unit](runs/layout_base_efc9d85.png)
 
-The layout of grade `g1200` (release run of 1.2) is drawn in `runs/layout_g1200.png`, and release 1.1's base layout in `runs/layout.png`.
+The release 1.2 layouts are drawn in `runs/layout_base_1_2.png` and `runs/layout_g1200.png`, and release 1.1's base layout in `runs/layout.png`.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -30,17 +30,23 @@ The layout of grade `g1200` (release run of 1.2) is drawn in `runs/layout_g1200.
 
 ## Status
 
-Release 1.2 is commit e46d2ac. Its release run (`runs/release_1_2.rst`)
-was made at that commit in one fresh clone placed where `lock` finds the
-locked files, with an empty `build/` and HOME, from 2026-12-24 23:12 to
-2026-12-25 04:28 UTC without a stop: for each grade `make signoff` (or `make
-signoff-g1200`), `make views`, `signoff run ... --release` and `make drc`.
-Its layouts equal those of an earlier release run built at d8c4a06, whose
-flow files are the same: every sign-off figure but the simulation's run
-time, the views checks and the pictures are identical. The commits after
-e46d2ac change records, documents and probe scripts only.
+The current design is the RTL of commit 7d10d8d with the flow of commit
+93f55fd. Its layouts come from the runs in `runs/layout_stream_in.rst`:
+both grades' stages up to detailed route were built from an empty build
+at 868b067, and the timing repair on the routed layout ran again at
+efc9d85 on those databases, after the flow's stamps had found every
+earlier stage's inputs unchanged (commit 93f55fd changes only the repair
+recipe's use of the route lock, not what it builds). The base grade's layout signs off (SIGNOFF PASS with every goal
+and its own checks, below). Grade `g1200`'s layout had not finished its
+repair stage when this was written: its route of the changed nets stopped
+twice on `DRT-1231` and routes in a third session, so it is not signed
+off on the current RTL; its release 1.2 layout (old RTL) was.
 
-Both grades meet every target of release 1.2; nothing is pending.
+Release 1.2 (commit e46d2ac) was signed off in both grades by its release
+run (`runs/release_1_2.rst`), from an empty build at that commit without a
+stop. Its RTL has the fault that 7d10d8d mends: a record offered right
+after response writes sees `s_axis_tready` fall inside it and has 723
+cycles of latency instead of 709.
 
 The block comes in two speed grades on the same 213.84 x 106.92 um outline,
 from the same RTL and the same synthesized netlist:
@@ -54,31 +60,46 @@ Release 1.2 also repairs setup and hold once more on the routed layout,
 timed on extracted parasitics (`runs/route_repair.rst`), and runs the
 flow's own DRC deck on the whole die (`make drc`, `runs/drc_whole_die.rst`).
 
-The RTL is frozen at commit 22234ba (files under `rtl/` and `sim/macros/`
-unchanged since). The die is 213.84 x 106.92 um (22,863.8 um2), sized at RTL
-freeze at 54% starting utilization with every flop counted as a scan flop and
-the clock gates and taps included. There is one level: the block is flat, so
-timing across a hierarchy of layouts does not apply.
+The RTL was frozen at commit 22234ba. The die is 213.84 x 106.92 um
+(22,863.8 um2), sized at RTL freeze at 54% starting utilization with every
+flop counted as a scan flop and the clock gates and taps included, and it
+stays fixed. There is one level: the block is flat, so timing across a
+hierarchy of layouts does not apply. The RTL has changed once since the
+freeze:
 
-Figures of the release run of 1.2 (commit e46d2ac, from an empty build),
-beside release 1.1's:
+| Commit | Unit | Change | Reason |
+|---|---|---|---|
+| 7d10d8d | `stream_in` | `s_axis_tready` stays low from a configuration packet's last accepted word until the input buffer is empty, that is until the packet's last command has been applied; one flop and its logic | A failing test: response writes at one word a cycle followed at once by a record saw `tready` fall inside the record when its first words came at one word a cycle (9 cycles for four such words, in a probe bench), and the record's latency was 723 cycles instead of 709 (711 after register writes), with `rate_exceeded` at 0. The vectors had offered such records only after a 64-cycle gap; they now offer them at once, and case `back_to_back` holds the failing sequences (9 of the 12 bench runs fail on the old RTL, none on the new) |
 
-| Figure | Target of 1.2 | `g1200`, release 1.2 | Base, release 1.2 | Base, release 1.1 | Run |
-|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 18 of 18; 13,373 s from empty); `--release`: SIGNOFF PASS (631 s) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `record` 19 of 19; 15,359 s from empty); `--release`: SIGNOFF PASS (588 s) | SIGNOFF PASS | sign-off |
-| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +27.5 / +147.9 / +199.2 ps at 833 ps | +78.5 / +188.9 / +245.2 ps at 937 ps | +71.1 / +199.0 / +250.8 ps | sign-off |
-| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | +15.7 / +12.7 / +5.0 ps | sign-off |
-| Hold cells | reported | 1,256 after the tree, 40 at global route, 889 after routing | 1,311, 79, 991 | 1,323, 84, none | flow log |
-| Placed cells, utilization | reported; base at most 82,000 | 80,569, 55.1% | 80,692, 55.1% | 79,717, 54.8% | sign-off |
-| SLVT share | at most 32% | 0.22% (179 of 80,578) | 0.22% (180 of 80,701) | 0.23% | `scripts/check_slvt.py` |
-| Power, workload at TT | reported; base cells below 36.8 mW | 114.8 mW, of which macros 75.2 (estimate), cells 39.7 | 102.1 mW, macros 66.8 (estimate), cells 35.3 | 102.1 mW, cells 35.3 | sign-off |
-| Static IR drop | at most 3% | 1.59% | 1.41% | 1.41% | sign-off |
-| Clock tree | slew at most 60 ps, port skew at most 5% of the period | latency 250.4, skew 65.2, port skew 27.3, slew 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | 252.6, 63.7, 28.9, 29.7 ps | sign-off |
-| Wire length | reported | 265,849 um | 265,666 um | 265,789 um | sign-off |
-| Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | sign-off (bench) |
-| Own checks | pass | passed | passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,945 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_g1200.txt`) | 0 outside stock rules, 219,921 stock markers in 15 rules, 66 of 66 windows (`runs/drc_whole_die_1_2_base.txt`) | 0 outside stock rules (`runs/drc_whole_die.rst`) | `make drc` |
-| Hand-off views | VIEWS PASS | VIEWS PASS (437 s, `runs/views_check_release_1_2_g1200.txt`) | VIEWS PASS (389 s, `runs/views_check_release_1_2_base.txt`) | VIEWS PASS | `make views` |
+Figures of the current layouts (run 3 in `runs/layout_stream_in.rst`,
+repair stage at efc9d85 on the detailed route of 868b067), beside those of
+release 1.2's release run (e46d2ac, from an empty build):
+
+| Figure | Target | `g1200`, current | Base, current | `g1200`, release 1.2 | Base, release 1.2 | Run |
+|---|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | not yet: run 3 was in its repair route when this was written | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | not yet at 833 ps | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | not yet | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
+| Hold cells | reported | 1,221 after the tree, 74 at global route, not yet after routing | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
+| Placed cells, utilization | reported; base at most 82,000 | not yet | 80,165, 55.0% | 80,569, 55.1% | 80,692, 55.1% | sign-off |
+| SLVT share | at most 32% | not yet | 0.17% (139 of 80,174) | 0.22% | 0.22% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported; base cells below 36.8 mW | not yet | 102.3 mW, macros 66.8 (estimate), cells 35.5 | 114.8 mW, cells 39.7 | 102.1 mW, cells 35.3 | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | not yet | 1.41% / 1.15% | 1.59% / 1.38% | 1.41% / 1.15% | sign-off |
+| Clock tree: latency, skew, port skew, slew | slew at most 60 ps, port skew at most 5% of the period | not yet | 256.7, 85.3, 44.4 (limit 46.85), 29.3 ps | 250.4, 65.2, 27.3, 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | sign-off |
+| Wire length | reported | not yet | 265,082 um | 265,849 um | 265,666 um | sign-off |
+| Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | 709; 693 | sign-off (bench) |
+| Own checks | pass | not yet | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
+| Whole-die DRC, flow deck | no marker beyond stock rules | not run | not yet run on this layout (the sign-off run's own DRC of 49 windows passed) | 0 outside stock rules | 0 outside stock rules | `make drc` |
+| Hand-off views | VIEWS PASS | not run | not yet run on this layout | VIEWS PASS | VIEWS PASS | `make views` |
+
+## Rebuilding the current layouts
+
+Check out commit 93f55fd or later in a fresh clone and run `make signoff`
+and `make signoff-g1200`, then `make views`, `make views-g1200` and `make
+drc` (with `SIGNOFF_VARIANT=g1200` for the grade). That rebuild from an
+empty build has not been run at these commits: run 3 reused the stages up
+to detailed route built from empty at 868b067, whose inputs the flow's
+stamps found unchanged (`runs/layout_stream_in.rst`).
 
 ## Rebuilding a release
 
@@ -122,7 +143,8 @@ grade's final layout and read them back. They are not committed:
 `doc/integration.rst` is the chip team's guide: grades, placement, supply,
 clock, timing, reset, packets, scan, latency and the estimates. Its layout
 figures are those of the release run of 1.2, for both grades where they
-differ. The open items below hold for both grades.
+differ; they have not been renewed for the current layouts (see Open
+items). The open items below hold for both grades.
 
 ## Layout of the repository
 
@@ -201,16 +223,20 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Repair route and `DRT-1231` | In every build of both grades at a 14 ps hold margin, and in every base build at 12 ps, the repair's route of the changed nets stopped at the start of its third pass on `DRT-1231` (a pin without access point), each time on a scan flop's `SI` or `SE` pin that the repair did not touch. The stage then routes again in a new session with the named pin's net removed too; in the release run the base grade needed three sessions (34.6 min for the clean one) and `g1200` two (27.5 min), on the same pins as in the earlier build of d8c4a06. In those builds none of the three named flops had a new or moved cell within 0.3 um, and only `g1200`'s had a changed net (its `SI`, now driven by a hold buffer; the named pin was `SE`) (`scripts/instance_report.py`). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
-| Hold repair takes one buffer back | In each grade the repair after routing inserts a buffer at the worst endpoint and takes it out again, and then times the driver's net on estimated parasitics (4.2 fF against 2.9 fF extracted in the base grade), which read the endpoint as repaired (16.7 ps), so that endpoint stays the grade's worst hold at FF (base 11.9 ps at a memory's `wdata_in[27]`, `g1200` 11.5 ps; margin 14 ps). The resizer's `Buffers` column falls to zero at that moment, which is why `RSZ-0032` reads 585 and 589 against the 991 and 889 buffers in the databases. Found by a probe with the resizer's debug output (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`); the reason for the take-back is not known. Both grades meet the +10 ps goal with it; a second hold repair after timing again has not run |
-| Repair stage's time | Each route of the repair visits the whole die, and each stopped session costs about 26 to 29 min: in the release run the base grade's repair took two stopped sessions and a clean one of 34.6 min, `g1200`'s one stopped and a clean one of 27.5 min, and the two grades' routes, which take turns through the route lock, held it from 23:35 to 03:05 of the run |
+| Repair route and `DRT-1231` | The repair's route of the changed nets can stop at the start of its third pass on `DRT-1231` (a pin without access point) on a scan flop's `SI` or `SE` pin that the repair did not touch; the stage then routes again in a new session with the named pin's net removed too. In the release run of 1.2 the base grade needed three sessions and `g1200` two; in run 3 of the current layouts (`runs/layout_stream_in.rst`) the base grade's first round routed clean in one session (37.3 min) and `g1200`'s stopped once, on the same pin as in run 1 (`u_fft_inverse` stage 5 `taps_imag[10][4]` `SI`), and routed in its second. Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
+| Hold repair takes one buffer back | In the release 1.2 layouts the repair after routing inserted a buffer at the worst endpoint and took it out again, and then timed the driver's net on estimated parasitics, so that endpoint stayed the grade's worst hold at FF (base 11.9 ps, `g1200` 11.5 ps; margin 14 ps); `RSZ-0032` then reads fewer buffers than the database holds (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`). The reason is not known. The repair stage's second round now extracts the routed result again and repairs once more wherever hold at either corner is under 10 ps; whether the take-back recurs in the current layouts was not probed |
+| Repair stage's time | Each route of the repair visits the whole die: 37.3 min for the base grade's first round in run 3 and about 30 min a session for `g1200`, whose first session stopped on `DRT-1231`; the routes of both grades take turns through the route lock. A second round that changes nothing costs about 10 min (extraction, hand-on and the finish's extraction) and, since 93f55fd, no wait for the lock |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures, written with `signoff run ... --record` on each from the layouts built at d8c4a06, which equal the release run's; the release run's `record` check compared its figures with them: 19 of 19 (base) and 18 of 18 (`g1200`) |
-| CI time | CI passed in 812 s on commit e46d2ac (its own report); not measured on this machine |
+| Record figures | `runs/signoff.csv` holds both configurations' figures from the release 1.2 layouts (d8c4a06); the sign-off runs of the current layouts compared theirs with them (`record`): 19 of 19 in the base grade, the setup figure 8.8 ps under the recorded one and within its 18.7 ps; `g1200` not yet |
+| CI time | CI passed in 812 s on commit e46d2ac (its own report); CI of the commits since then is not known here |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
+| Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare); in `g1200`, whose limit is 41.65 ps, the repair stage's own figure was 38.3 ps before routing. A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
+| Comment in the macro placement | `flow/place_macros.tcl` says that macro corners snap to 0.432 um in x; the inverse transform's 64- and 128-point register files snap to the 0.054 um site grid against the east edge (x = 203.31 um), as the specification now says. The script was left unchanged so that its stage and the layouts stay as they are |
+| Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current layouts' views have not been written and checked for both grades, so those figures have not been renewed |
+| Accuracy at N = 512 | The specification's peak figure at N = 512 (below 12 input LSB on records of up to 2^18 samples) is measured on 1,500 records (`runs/accuracy_long_records.txt`, largest 10.1), not a bound; the model's own check uses records of 32 N samples |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release runs of 1.1 and 1.2 it passed (3 of 3 items) |
-| Cell count | 77,462 synthesized cells; 79,717 placed in release 1.1, 80,692 in the base grade and 80,569 in `g1200` of release 1.2, against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Cell count | 76,813 synthesized cells from the RTL of 7d10d8d (sign-off's count; 77,462 before); 80,165 placed in the current base layout (80,692 in release 1.2's), against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
