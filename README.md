@@ -90,7 +90,7 @@ release 1.2's release run (e46d2ac, from an empty build):
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | 709; 693 | sign-off (bench) |
 | Own checks | pass | not yet | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
 | Whole-die DRC, flow deck | no marker beyond stock rules | not run | not yet run on this layout (the sign-off run's own DRC of 49 windows passed) | 0 outside stock rules | 0 outside stock rules | `make drc` |
-| Hand-off views | VIEWS PASS | not run | not yet run on this layout | VIEWS PASS | VIEWS PASS | `make views` |
+| Hand-off views | VIEWS PASS | not run | VIEWS PASS (531 s, `runs/views_check_efc9d85_base.txt`) | VIEWS PASS | VIEWS PASS | `make views` |
 
 ## Rebuilding the current layouts
 
@@ -233,7 +233,7 @@ Nothing below is waived.
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
 | Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare); in `g1200`, whose limit is 41.65 ps, the repair stage's own figure was 38.3 ps before routing. A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
 | Comment in the macro placement | `flow/place_macros.tcl` says that macro corners snap to 0.432 um in x; the inverse transform's 64- and 128-point register files snap to the 0.054 um site grid against the east edge (x = 203.31 um), as the specification now says. The script was left unchanged so that its stage and the layouts stay as they are |
-| Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current layouts' views have not been written and checked for both grades, so those figures have not been renewed |
+| Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current base layout's views passed their check (`runs/views_check_efc9d85_base.txt`: mean clock arrival 234.8, 176.8 and 144.2 ps at SS, TT and FF), but the guide's figures have not been renewed from them, and `g1200`'s current views have not been written |
 | Accuracy at N = 512 | The specification's peak figure at N = 512 (below 12 input LSB on records of up to 2^18 samples) is measured on 1,500 records (`runs/accuracy_long_records.txt`, largest 10.1), not a bound; the model's own check uses records of 32 N samples |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
