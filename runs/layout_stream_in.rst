@@ -160,3 +160,14 @@ Setup at SS, TT and FF +69.7, +211.3 and +267.5 ps; hold in both modes
 TT (memories 66.8, an estimate; cells 35.5); IR drop 1.41% (VDD) and
 1.15% (VSS); clock latency 256.7 ps, skew 85.3 ps, slew 29.3 ps; wire
 265,082 um; 0 router violations. Picture: ``runs/layout_base_efc9d85.png``.
+
+``g1200``. First round: 5 leaf buffers swapped to SLVT, largest port
+register offset at SS from +45.4 to +38.3 ps (limit 41.65); its route of
+the changed nets stopped on ``DRT-1231`` in each of its three sessions,
+each time on a different pin that the repair had not touched
+(``u_fft_inverse`` stage 5 ``taps_imag[10][4]`` ``SI``, then
+``u_stream_out/m_axis_tdata[145]`` ``SE``, then
+``u_spectral_mul/real_real_high[5]`` ``D``), after about 26 to 30 min each,
+and the stage went on to route the whole die in a new session from 18:13.
+The session ended before that route, the second round and sign-off of
+``g1200`` had run, so ``g1200`` is not signed off on the changed RTL.

@@ -3,7 +3,7 @@
 **Release: 1.2 (commit e46d2ac), signed off in both grades. Since then the
 RTL has changed once (commit 7d10d8d, `stream_in`: `s_axis_tready` stays
 low after a configuration packet until it has been applied), and both
-grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` is laid out and in its repair stage, not yet signed off. Releases 1.1
+grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` is not yet signed off on it (its repair stage's route had not ended). Releases 1.1
 (64ad056) and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
@@ -37,10 +37,12 @@ at 868b067, and the timing repair on the routed layout ran again at
 efc9d85 on those databases, after the flow's stamps had found every
 earlier stage's inputs unchanged (commit 93f55fd changes only the repair
 recipe's use of the route lock, not what it builds). The base grade's layout signs off (SIGNOFF PASS with every goal
-and its own checks, below). Grade `g1200`'s layout had not finished its
-repair stage when this was written: its route of the changed nets stopped
-twice on `DRT-1231` and routes in a third session, so it is not signed
-off on the current RTL; its release 1.2 layout (old RTL) was.
+and its own checks, below). Grade `g1200` is not signed off on the current RTL:
+in run 3 its route of the changed nets stopped on `DRT-1231` in all three
+sessions, each on a different untouched pin, and the whole-die route that
+follows had not ended when the session stopped, so its second round,
+final stage and sign-off did not run. Its release 1.2 layout (old RTL)
+was signed off.
 
 Release 1.2 (commit e46d2ac) was signed off in both grades by its release
 run (`runs/release_1_2.rst`), from an empty build at that commit without a
@@ -77,18 +79,18 @@ release 1.2's release run (e46d2ac, from an empty build):
 
 | Figure | Target | `g1200`, current | Base, current | `g1200`, release 1.2 | Base, release 1.2 | Run |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | not yet: run 3 was in its repair route when this was written | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | not yet at 833 ps | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
-| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | not yet | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
-| Hold cells | reported | 1,221 after the tree, 74 at global route, not yet after routing | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
-| Placed cells, utilization | reported; base at most 82,000 | not yet | 80,165, 55.0% | 80,569, 55.1% | 80,692, 55.1% | sign-off |
-| SLVT share | at most 32% | not yet | 0.17% (139 of 80,174) | 0.22% | 0.22% | `scripts/check_slvt.py` |
-| Power, workload at TT | reported; base cells below 36.8 mW | not yet | 102.3 mW, macros 66.8 (estimate), cells 35.5 | 114.8 mW, cells 39.7 | 102.1 mW, cells 35.3 | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | not yet | 1.41% / 1.15% | 1.59% / 1.38% | 1.41% / 1.15% | sign-off |
-| Clock tree: latency, skew, port skew, slew | slew at most 60 ps, port skew at most 5% of the period | not yet | 256.7, 85.3, 44.4 (limit 46.85), 29.3 ps | 250.4, 65.2, 27.3, 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | sign-off |
-| Wire length | reported | not yet | 265,082 um | 265,849 um | 265,666 um | sign-off |
+| Verdict | SIGNOFF PASS | not signed off: run 3's repair stage did not end (three `DRT-1231` stops, whole-die route unfinished) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | not measured: no sign-off run | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | not measured | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
+| Hold cells | reported | 1,221 after the tree, 74 at global route; repair stage not ended | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
+| Placed cells, utilization | reported; base at most 82,000 | not measured | 80,165, 55.0% | 80,569, 55.1% | 80,692, 55.1% | sign-off |
+| SLVT share | at most 32% | not measured | 0.17% (139 of 80,174) | 0.22% | 0.22% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported; base cells below 36.8 mW | not measured | 102.3 mW, macros 66.8 (estimate), cells 35.5 | 114.8 mW, cells 39.7 | 102.1 mW, cells 35.3 | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | not measured | 1.41% / 1.15% | 1.59% / 1.38% | 1.41% / 1.15% | sign-off |
+| Clock tree: latency, skew, port skew, slew | slew at most 60 ps, port skew at most 5% of the period | not measured | 256.7, 85.3, 44.4 (limit 46.85), 29.3 ps | 250.4, 65.2, 27.3, 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | sign-off |
+| Wire length | reported | not measured | 265,082 um | 265,849 um | 265,666 um | sign-off |
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | 709; 693 | sign-off (bench) |
-| Own checks | pass | not yet | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
+| Own checks | pass | not measured | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
 | Whole-die DRC, flow deck | no marker beyond stock rules | not run | not yet run on this layout (the sign-off run's own DRC of 49 windows passed) | 0 outside stock rules | 0 outside stock rules | `make drc` |
 | Hand-off views | VIEWS PASS | not run | VIEWS PASS (531 s, `runs/views_check_efc9d85_base.txt`) | VIEWS PASS | VIEWS PASS | `make views` |
 
@@ -223,14 +225,15 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Repair route and `DRT-1231` | The repair's route of the changed nets can stop at the start of its third pass on `DRT-1231` (a pin without access point) on a scan flop's `SI` or `SE` pin that the repair did not touch; the stage then routes again in a new session with the named pin's net removed too. In the release run of 1.2 the base grade needed three sessions and `g1200` two; in run 3 of the current layouts (`runs/layout_stream_in.rst`) the base grade's first round routed clean in one session (37.3 min) and `g1200`'s stopped once, on the same pin as in run 1 (`u_fft_inverse` stage 5 `taps_imag[10][4]` `SI`), and routed in its second. Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
+| Repair route and `DRT-1231` | The repair's route of the changed nets can stop at the start of its third pass on `DRT-1231` (a pin without access point) on a scan flop's `SI` or `SE` pin that the repair did not touch; the stage then routes again in a new session with the named pin's net removed too. In the release run of 1.2 the base grade needed three sessions and `g1200` two; in run 3 of the current layouts (`runs/layout_stream_in.rst`) the base grade's first round routed clean in one session (37.3 min) and `g1200`'s stopped in all three sessions, each on a different pin (`u_fft_inverse` stage 5 `taps_imag[10][4]` `SI` as in run 1, then `u_stream_out/m_axis_tdata[145]` `SE`, then `u_spectral_mul/real_real_high[5]` `D`), so the stage went on to the whole-die route. Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
 | Hold repair takes one buffer back | In the release 1.2 layouts the repair after routing inserted a buffer at the worst endpoint and took it out again, and then timed the driver's net on estimated parasitics, so that endpoint stayed the grade's worst hold at FF (base 11.9 ps, `g1200` 11.5 ps; margin 14 ps); `RSZ-0032` then reads fewer buffers than the database holds (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`). The reason is not known. The repair stage's second round now extracts the routed result again and repairs once more wherever hold at either corner is under 10 ps; whether the take-back recurs in the current layouts was not probed |
 | Repair stage's time | Each route of the repair visits the whole die: 37.3 min for the base grade's first round in run 3 and about 30 min a session for `g1200`, whose first session stopped on `DRT-1231`; the routes of both grades take turns through the route lock. A second round that changes nothing costs about 10 min (extraction, hand-on and the finish's extraction) and, since 93f55fd, no wait for the lock |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures from the release 1.2 layouts (d8c4a06); the sign-off runs of the current layouts compared theirs with them (`record`): 19 of 19 in the base grade, the setup figure 8.8 ps under the recorded one and within its 18.7 ps; `g1200` not yet |
+| Record figures | `runs/signoff.csv` holds both configurations' figures from the release 1.2 layouts (d8c4a06); the sign-off runs of the current layouts compared theirs with them (`record`): 19 of 19 in the base grade, the setup figure 8.8 ps under the recorded one and within its 18.7 ps; `g1200` not compared (no sign-off run) |
 | CI time | CI passed in 812 s on commit e46d2ac (its own report); CI of the commits since then is not known here |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
+| `g1200` on the current RTL | Not signed off. Its layout was built to detailed route (run 1) and its repair stage ran at efc9d85 (run 3), but the route of the changed nets stopped on `DRT-1231` three times and the whole-die route that followed, the second round, the final stage and sign-off had not run when the session stopped. Next: `make signoff-g1200` in a clone at 93f55fd or later (from empty, or on run 1's detailed route) |
 | Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare); in `g1200`, whose limit is 41.65 ps, the repair stage's own figure was 38.3 ps before routing. A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
 | Comment in the macro placement | `flow/place_macros.tcl` says that macro corners snap to 0.432 um in x; the inverse transform's 64- and 128-point register files snap to the 0.054 um site grid against the east edge (x = 203.31 um), as the specification now says. The script was left unchanged so that its stage and the layouts stay as they are |
 | Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current base layout's views passed their check (`runs/views_check_efc9d85_base.txt`: mean clock arrival 234.8, 176.8 and 144.2 ps at SS, TT and FF), but the guide's figures have not been renewed from them, and `g1200`'s current views have not been written |
