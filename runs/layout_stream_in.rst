@@ -171,3 +171,8 @@ each time on a different pin that the repair had not touched
 and the stage went on to route the whole die in a new session from 18:13.
 The session ended before that route, the second round and sign-off of
 ``g1200`` had run, so ``g1200`` is not signed off on the changed RTL.
+
+Base grade, after sign-off: ``make views`` VIEWS PASS (531 s,
+``runs/views_check_efc9d85_base.txt``) and ``make drc`` 0 markers outside
+the stock rules, 219,827 stock markers in 15 rules, 66 of 66 windows
+(3,021 s, ``runs/drc_whole_die_efc9d85_base.txt``).

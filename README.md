@@ -91,7 +91,7 @@ release 1.2's release run (e46d2ac, from an empty build):
 | Wire length | reported | not measured | 265,082 um | 265,849 um | 265,666 um | sign-off |
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | 709; 693 | sign-off (bench) |
 | Own checks | pass | not measured | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | not run | not yet run on this layout (the sign-off run's own DRC of 49 windows passed) | 0 outside stock rules | 0 outside stock rules | `make drc` |
+| Whole-die DRC, flow deck | no marker beyond stock rules | not run | 0 outside stock rules, 219,827 stock markers in 15 rules, 66 of 66 windows, 3,021 s (`runs/drc_whole_die_efc9d85_base.txt`) | 0 outside stock rules | 0 outside stock rules | `make drc` |
 | Hand-off views | VIEWS PASS | not run | VIEWS PASS (531 s, `runs/views_check_efc9d85_base.txt`) | VIEWS PASS | VIEWS PASS | `make views` |
 
 ## Rebuilding the current layouts
