@@ -168,9 +168,17 @@ each time on a different pin that the repair had not touched
 (``u_fft_inverse`` stage 5 ``taps_imag[10][4]`` ``SI``, then
 ``u_stream_out/m_axis_tdata[145]`` ``SE``, then
 ``u_spectral_mul/real_real_high[5]`` ``D``), after about 26 to 30 min each,
-and the stage went on to route the whole die in a new session from 18:13.
-The session ended before that route, the second round and sign-off of
-``g1200`` had run, so ``g1200`` is not signed off on the changed RTL.
+and the stage went on to route the whole die in a new session from 18:13:
+34.9 min, 0 violations. The first round's finish then read:
+
+.. code-block:: text
+
+   route_repair: after func slow setup 18.9 hold 25.7 ps
+   route_repair: after func fast setup 208.0 hold 10.8 ps
+
+Its second round, final stage and sign-off were still running when these
+records were written, so ``g1200`` has no sign-off verdict on the changed
+RTL here.
 
 Base grade, after sign-off: ``make views`` VIEWS PASS (531 s,
 ``runs/views_check_efc9d85_base.txt``) and ``make drc`` 0 markers outside

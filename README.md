@@ -3,7 +3,7 @@
 **Release: 1.2 (commit e46d2ac), signed off in both grades. Since then the
 RTL has changed once (commit 7d10d8d, `stream_in`: `s_axis_tready` stays
 low after a configuration packet until it has been applied), and both
-grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` is not yet signed off on it (its repair stage's route had not ended). Releases 1.1
+grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` has no sign-off verdict on it yet. Releases 1.1
 (64ad056) and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
@@ -40,8 +40,9 @@ recipe's use of the route lock, not what it builds). The base grade's layout sig
 and its own checks, below). Grade `g1200` is not signed off on the current RTL:
 in run 3 its route of the changed nets stopped on `DRT-1231` in all three
 sessions, each on a different untouched pin, and the whole-die route that
-follows had not ended when the session stopped, so its second round,
-final stage and sign-off did not run. Its release 1.2 layout (old RTL)
+follows routed clean (34.9 min; flow's figures after it: setup +18.9 ps at
+SS, hold +10.8 ps at FF), but its second round, final stage and sign-off
+were still running when these records were written. Its release 1.2 layout (old RTL)
 was signed off.
 
 Release 1.2 (commit e46d2ac) was signed off in both grades by its release
@@ -79,7 +80,7 @@ release 1.2's release run (e46d2ac, from an empty build):
 
 | Figure | Target | `g1200`, current | Base, current | `g1200`, release 1.2 | Base, release 1.2 | Run |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | not signed off: run 3's repair stage did not end (three `DRT-1231` stops, whole-die route unfinished) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Verdict | SIGNOFF PASS | no sign-off verdict: run 3's sign-off had not ended when these records were written | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | not measured: no sign-off run | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
 | Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | not measured | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
 | Hold cells | reported | 1,221 after the tree, 74 at global route; repair stage not ended | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
@@ -233,7 +234,7 @@ Nothing below is waived.
 | CI time | CI passed in 812 s on commit e46d2ac (its own report); CI of the commits since then is not known here |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
-| `g1200` on the current RTL | Not signed off. Its layout was built to detailed route (run 1) and its repair stage ran at efc9d85 (run 3), but the route of the changed nets stopped on `DRT-1231` three times and the whole-die route that followed, the second round, the final stage and sign-off had not run when the session stopped. Next: `make signoff-g1200` in a clone at 93f55fd or later (from empty, or on run 1's detailed route) |
+| `g1200` on the current RTL | Not signed off. Its layout was built to detailed route (run 1) and its repair stage ran at efc9d85 (run 3), but the route of the changed nets stopped on `DRT-1231` three times; the whole-die route that followed routed clean, and the second round, the final stage and sign-off had not ended when these records were written. Next: `make signoff-g1200` in a clone at 93f55fd or later (from empty, or on run 1's detailed route) |
 | Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare); in `g1200`, whose limit is 41.65 ps, the repair stage's own figure was 38.3 ps before routing. A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
 | Comment in the macro placement | `flow/place_macros.tcl` says that macro corners snap to 0.432 um in x; the inverse transform's 64- and 128-point register files snap to the 0.054 um site grid against the east edge (x = 203.31 um), as the specification now says. The script was left unchanged so that its stage and the layouts stay as they are |
 | Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current base layout's views passed their check (`runs/views_check_efc9d85_base.txt`: mean clock arrival 234.8, 176.8 and 144.2 ps at SS, TT and FF), but the guide's figures have not been renewed from them, and `g1200`'s current views have not been written |
