@@ -11,10 +11,11 @@ clock and time the copies, and how to drive them. The ports, packets and
 registers themselves are specified in the interface document.
 
 Every figure names the run that gave it. Layout figures come from the
-release run of release 1.2, commit e46d2ac (run record *Release run of
-1.2*), in a fresh clone with an empty ``build/``: the *sign-off run* is
-``make signoff`` (base) or ``make signoff-g1200`` there, the *views check*
-is the ``make views`` of the same grade that followed it on the same
+current layouts, run 3 of run record *Layouts after the stream_in change*
+(RTL of commit 7d10d8d; stages up to detailed route built from an empty
+build at 868b067, timing repair after routing at efc9d85): the *sign-off
+run* is ``make signoff`` (base) or ``make signoff-g1200`` there, the *views
+check* is the ``make views`` of the same grade that followed it on the same
 layout, and *views* are the files that it wrote. A few figures of the
 abstract's cut-outs come from the views of the release 1.0 layout written
 and checked again with the release 1.1 scripts (*views rerun*, run record
@@ -48,19 +49,16 @@ The port budgets of ``g1200`` are the base budgets scaled by 833/937
 stream 333 ps), and its views carry them. Where a table gives one figure,
 it is the base grade's; tables that differ between the grades give both.
 
-Which views to take: release 1.2 (commit e46d2ac, ``make views`` and
-``make views-g1200`` in a fresh clone of it) is the signed-off release of
-both grades, but its RTL lets ``s_axis_tready`` fall inside a record that
-follows response writes at once, which the current RTL (commit 7d10d8d)
-mends, so that the packet rules of the interface document hold. The
-current base layout is signed off (README, Status); its views are written
-by ``make views`` at the current commit. The layout figures in this guide
-are release 1.2's. Both
-grades are signed off in that release, with hold at FF of +11.9 ps (base)
-and +11.5 ps (``g1200``) in both modes, over the +10 ps that this block
-keeps because flat chip timing may read hold inside the block 4 to 6 ps
-lower than the block alone. Release 1.1's base views (commit 64ad056) had
-+5.0 ps at FF.
+Which views to take: the current layouts of both grades are signed off
+(README, Status), and ``make views`` and ``make views-g1200`` at the current
+commit write their views. Take those. Release 1.2 (commit e46d2ac) is also
+signed off in both grades, but its RTL lets ``s_axis_tready`` fall inside a
+record that follows response writes at once, which the current RTL (commit
+7d10d8d) mends, so that the packet rules of the interface document hold.
+Hold at FF in both modes is +11.3 ps (base) and +10.8 ps (``g1200``) in
+the current layouts, over the +10 ps that this block keeps because flat
+chip timing may read hold inside the block 4 to 6 ps lower than the block
+alone. Release 1.1's base views (commit 64ad056) had +5.0 ps at FF.
 
 Hand-off views
 --------------
@@ -209,12 +207,12 @@ and the rest of the pin's own wire inside the cut-out is part of the pin:
 the abstract lists it as further shapes of the pin, at the die's edge only
 the first. These shapes are drawn from the layout each time the views are
 written. On the release 1.0 layout the covers kept 19 shapes covered round
-7 of the 346 pins (views rerun). On the release 1.2 base layout other
-nets' shapes lay within 0.3 um of 2 pins and the pin's own wire out of
-line near 3, with 5 own-wire shapes made part of the pins, and no shape
-uncovered (views check); on the ``g1200`` layout other nets' shapes lay
-near 1 pin and the pin's own wire out of line near 9, with 16 own-wire
-shapes in the pins, and none uncovered.
+7 of the 346 pins (views rerun). On the current base layout other nets'
+shapes lay within 0.3 um of 1 pin and the pin's own wire out of line near
+7, with 12 own-wire shapes made part of the pins, and no shape uncovered
+(views check); on the ``g1200`` layout other nets' shapes lay near 1 pin
+and the pin's own wire out of line near 6, with 12 own-wire shapes in the
+pins, and none uncovered.
 
 Up to release 1.1 the pin's own wire out of line was covered like another
 net's. In the ``g1200`` layout, ``rst_n``'s own wire leaves the pin,
@@ -267,10 +265,10 @@ with every strap held at the supply along its whole length.
        at a 5.4 um pitch
      - views check
    * - Static drop inside the block, ``VDD`` / ``VSS``, workload at TT
-     - base 1.41 / 1.15 %, ``g1200`` 1.59 / 1.38 % (limit 3%)
+     - base 1.41 / 1.15 %, ``g1200`` 1.59 / 1.29 % (limit 3%)
      - sign-off run
    * - Workload power of one copy at TT
-     - base 102.1 mW, of which memories 66.8 mW; ``g1200`` 114.8 mW, of
+     - base 102.3 mW, of which memories 66.8 mW; ``g1200`` 115.2 mW, of
        which memories 75.2 mW
      - sign-off run
 
@@ -298,27 +296,27 @@ own leaf of your tree, with the insertion delay below taken into account.
      - Latest (ps)
      - Run
    * - SS
-     - 243.1 / 228.6
-     - 124.1 / 143.7
-     - 298.7 / 274.2
+     - 234.8 / 237.2
+     - 150.8 / 147.1
+     - 296.4 / 294.6
      - views check
    * - TT
-     - 182.3 / 172.4
-     - 92.9 / 108.5
-     - 231.2 / 210.5
+     - 176.8 / 178.3
+     - 112.7 / 109.9
+     - 226.7 / 228.3
      - views check
    * - FF
-     - 148.1 / 140.9
-     - 75.3 / 88.7
-     - 193.7 / 175.2
+     - 144.2 / 145.2
+     - 91.5 / 89.0
+     - 188.0 / 191.5
      - views check
 
 All times count from the ``clk`` pin. The mean takes the block's 5% derates,
 as its constraints do, and the earliest and latest arrivals are taken without
 them, as the timing models state them (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``). The ``clk`` pin loads your leaf with
-10.63 fF at SS and 11.54 fF at FF in the base grade, and 10.78 and
-11.70 fF in ``g1200`` (views).
+11.17 fF at SS and 12.09 fF at FF in the base grade, and 11.12 and
+12.03 fF in ``g1200`` (views).
 
 The block's port budgets count from the mean arrival at its registers, not
 from the ``clk`` pin. An input delay of 420 ps therefore means that the data
@@ -347,30 +345,30 @@ each output, span these ranges.
      - ``g1200``, SS (ps)
      - ``g1200``, FF (ps)
    * - Setup at the inputs
-     - -125.0 to 49.0
-     - -70.5 to 12.3
-     - -112.0 to 43.8
-     - -64.3 to 15.6
+     - -113.7 to 68.1
+     - -70.1 to 2.3
+     - -120.5 to 42.8
+     - -73.8 to 1.2
    * - Hold at the inputs
-     - 91.0 to 179.5
-     - 66.0 to 96.2
-     - 80.8 to 162.7
-     - 59.2 to 94.0
+     - 77.7 to 167.3
+     - 66.0 to 94.4
+     - 84.1 to 166.8
+     - 70.4 to 97.4
    * - Clock to output, as the model states it
-     - 344.7 to 501.7
-     - 197.2 to 285.2
-     - 336.4 to 497.1
-     - 195.2 to 300.6
+     - 346.4 to 496.1
+     - 201.3 to 295.3
+     - 343.6 to 497.8
+     - 199.8 to 305.5
    * - Earliest output change, in the block's own timing
-     - 324.7 to 482.1
-     - 188.0 to 275.5
-     - 316.6 to 473.2
-     - 186.0 to 288.3
+     - 326.5 to 476.5
+     - 191.9 to 286.0
+     - 324.2 to 472.1
+     - 190.5 to 291.4
 
 All arcs are from the views check of each grade. A timing model holds one
 clock-to-output value for each output and edge, the latest. The block's
-outputs can change up to 12.7 ps earlier at FF in the base grade and
-12.3 ps in ``g1200`` (views check), so add that much hold margin to paths
+outputs can change up to 13.5 ps earlier at FF in the base grade and
+14.2 ps in ``g1200`` (views check), so add that much hold margin to paths
 that start at the block's outputs. The models
 leave out the paths inside the block, so time the chip flat once, with
 ``jaconet_eq.v`` and ``jaconet_eq.spef`` for each copy, before you release
@@ -448,8 +446,8 @@ so a chain of odd length inverts ``scan_in`` at ``scan_out``.
      - Value
      - Run
    * - Chain lengths
-     - 840 (chains 0 and 4) and 841 flops
-     - ``scan_chains.txt`` of the release run
+     - 840 (chain 0) and 841 flops, 6,727 in all
+     - ``scan_chains.txt`` of the sign-off run
    * - Shift through every chain
      - 0 errors in every chain (``SCAN PASS``)
      - ``scripts/scan_shift.sh`` in the sign-off run
@@ -480,30 +478,30 @@ derates, are these.
      - ``g1200``, SS (ps)
      - ``g1200``, FF (ps)
    * - Setup at ``scan_in``
-     - -125.0 to -79.6
-     - -70.5 to -58.8
-     - -112.0 to -78.0
-     - -64.3 to -49.8
+     - -113.7 to -34.9
+     - -70.1 to -47.7
+     - -120.5 to -47.3
+     - -73.8 to -53.1
    * - Hold at ``scan_in``
-     - 122.9 to 179.5
-     - 80.9 to 94.6
-     - 115.6 to 162.7
-     - 74.2 to 89.1
+     - 79.4 to 167.3
+     - 71.1 to 94.4
+     - 88.9 to 166.8
+     - 75.1 to 97.4
    * - ``clk`` to ``scan_out``, latest
-     - 434.5 to 488.0
-     - 249.2 to 285.6
-     - 387.9 to 497.4
-     - 225.9 to 301.0
+     - 394.9 to 496.5
+     - 233.1 to 295.8
+     - 398.0 to 498.2
+     - 228.2 to 305.9
    * - ``clk`` to ``scan_out``, earliest
-     - 414.4 to 463.0
-     - 239.4 to 275.5
-     - 368.8 to 473.2
-     - 217.1 to 288.3
+     - 373.7 to 476.5
+     - 223.4 to 286.0
+     - 378.2 to 472.1
+     - 218.7 to 291.4
    * - Worst slack inside the block in the shift mode, setup / hold
-     - +7,723.7 / +18.9
-     - +7,831.2 / +11.9
-     - +7,695.1 / +23.3
-     - +7,806.3 / +11.5
+     - +7,720.5 / +21.6
+     - +7,847.1 / +11.3
+     - +7,730.8 / +25.6
+     - +7,853.1 / +10.8
 
 The arcs are from the views check of each grade, the worst slacks from its
 sign-off run.
@@ -511,7 +509,7 @@ sign-off run.
 OpenSTA passes no clock edge through a clock gate whose test enable is held
 at 1. With ``jaconet_eq_shift.sdc`` as delivered it therefore times only the
 registers on ungated branches of the tree: in the views check it left 6,326
-of 6,735 register clock pins without a clock. The arcs above were taken with
+of 6,736 register clock pins without a clock. The arcs above were taken with
 ``scan_en`` free, so that the clock passes every gate. To time every shift
 path of a copy in OpenSTA, leave out the ``set_case_analysis`` on
 ``scan_en``; the functional paths then time at 10 ns, which they meet by

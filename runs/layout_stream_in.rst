@@ -176,9 +176,48 @@ and the stage went on to route the whole die in a new session from 18:13:
    route_repair: after func slow setup 18.9 hold 25.7 ps
    route_repair: after func fast setup 208.0 hold 10.8 ps
 
-Its second round, final stage and sign-off were still running when these
-records were written, so ``g1200`` has no sign-off verdict on the changed
-RTL here.
+Its second round, final stage and sign-off were still running at 19:00,
+when that session ended and stopped them; nothing of them was kept.
+
+``g1200``, completed. The same clone was moved to 5d4717d, whose changes
+since efc9d85 touch no input of any stage (93f55fd changes the recipe's
+use of the route lock only; the rest are records), and ``make
+signoff-g1200`` started again at 19:16. The stamps matched every stage up
+to the first repair round, so it ran the second round, the final stage and
+the checks. Second round:
+
+.. code-block:: text
+
+   route_repair: round 2 before func slow setup 18.9 hold 25.7 ps
+   route_repair: round 2 before func fast setup 208.0 hold 10.8 ps
+   route_repair: round 2: hold 10.8 ps and setup 18.9 ps meet the goals, nothing to repair
+
+``make signoff-g1200`` exited 0 at 19:46 (1,788 s): SIGNOFF PASS, 29
+passed, ``lock`` 3 of 3, ``goals`` 9 of 9, ``record`` 18 of 18; own checks
+passed (floorplan and pins, SLVT 169 of 79,990 cells, 0.21%, scan shift of
+8 chains with the ``scan_en`` change failing as it must, reset, latency 387
+and 1,357 cycles at lengths 128 and 512)
+(``runs/signoff_efc9d85_g1200_excerpt.txt``).
+
+.. code-block:: text
+
+   pass  setup/func/SS: 0.018873 ns (at least 0), u_dfe/history_positive[0]$_DFF_P_/QN to u_dfe/partial_vectors[29]$_DFF_P_/D
+   pass  hold/func/FF: 0.010799 ns (at least 0), u_spectral_mul/out_imag[4]$_DFF_P_/QN to u_fft_inverse/stages[1].stage_in_imag[4]$_DFF_P_/D
+   pass  port_skew/func/SS/clk: 0.039021 ns (at most 0.04165), u_fft_forward/stages[2].twiddle_after.twiddle/point[0]$_SDFFE_PN0P_/CLK at 0.2988, mean 0.2598; 0 of 354 port registers over
+   pass  hold_slack_ns 0.010799 (at least 0.01)
+
+Setup at SS, TT and FF +18.9, +149.7 and +207.9 ps at 833 ps; hold in
+both modes +25.6, +19.8 and +10.8 ps; 79,981 placed cells, 54.9%; power
+115.2 mW at TT (memories 75.2, an estimate; cells 40.0); IR drop 1.59%
+(VDD) and 1.29% (VSS); clock latency 259.8 ps, skew 85.2 ps, slew 38.5 ps;
+wire 264,116 um; 0 router violations. Setup at SS is 8.6 ps under release
+1.2's (+27.5 ps), within the record's 16.7 ps; hold at FF is 0.8 ps over
+the +10 ps goal. Picture: ``runs/layout_g1200_efc9d85.png``. ``make
+views-g1200`` then passed (VIEWS PASS, 384 s,
+``runs/views_check_efc9d85_g1200.txt``), and ``make drc
+SIGNOFF_VARIANT=g1200`` found 0 markers outside the stock rules, 219,854
+stock markers in 15 rules, on 66 of 66 windows (2,432 s,
+``runs/drc_whole_die_efc9d85_g1200.txt``).
 
 Base grade, after sign-off: ``make views`` VIEWS PASS (531 s,
 ``runs/views_check_efc9d85_base.txt``) and ``make drc`` 0 markers outside

@@ -59,4 +59,5 @@ release_1_2_base_e46d2ac,22234ba (base; release run of 1.2 from an empty build a
 layout_868b067_base,7d10d8d (base; make signoff from an empty build at 868b067),"GDS and whole sign-off: SIGNOFF FAIL (clocks: port skew 51.1 ps over 46.85 at SS, 10 of 354 port registers; goals and record: setup +48.2 ps at SS under the +60 ps goal)",80167 (placed),9998.7,55.0,,+48.2 (SS; sign-off),0,+11.3 (FF; sign-off),,0 (router),layout_stream_in.rst
 layout_868b067_g1200,7d10d8d (g1200; make signoff-g1200 from an empty build at 868b067),"repair stage (stopped in its second route session after DRT-1231); flow read +21.6 ps setup at SS and a port register 45.4 ps after the mean (limit 41.65)",,,,,+21.6 (SS; flow before repair),,+7.6 (FF; flow before repair),,,layout_stream_in.rst
 layout_bcc0d5c_base,7d10d8d (base; repair stage at bcc0d5c on run 1's detailed route),"repair stage and final; port registers on new buffers from the trunk: largest offset 27.9 ps, but the trunk's load made half the register tree 19 ps later: setup +55.5 ps at SS, hold +3.8 ps at FF (flow, extracted); sign-off stopped",,,,,+55.5 (SS; flow),,+3.8 (FF; flow),,0 (router),layout_stream_in.rst
-layout_efc9d85_base,7d10d8d (base; repair stage at efc9d85 on the detailed route of 868b067; run 3),"signed off (make signoff SIGNOFF PASS 7167 s with the stages before the repair reused; goals 12 of 12; record 19 of 19; port skew 44.4 ps of 46.85)",80165 (placed),9998.6,55.0,0.17,+69.7 (SS),0,+11.3 (FF),,0 (router),layout_stream_in.rst
+layout_efc9d85_base,7d10d8d (base; repair stage at efc9d85 on the detailed route of 868b067; run 3),"signed off (make signoff SIGNOFF PASS 7167 s with the stages before the repair reused; goals 12 of 12; record 19 of 19; port skew 44.4 ps of 46.85; VIEWS PASS 531 s; whole-die DRC 0 markers outside stock rules 3021 s)",80165 (placed),9998.6,55.0,0.17,+69.7 (SS),0,+11.3 (FF),,0 (router); 0 deck markers outside 15 stock rules,layout_stream_in.rst
+layout_efc9d85_g1200,7d10d8d (g1200; repair stage at efc9d85 on the detailed route of 868b067; second round and checks at 5d4717d; run 3),"signed off (make signoff-g1200 SIGNOFF PASS 1788 s with the stages before the second repair round reused; goals 9 of 9; record 18 of 18; port skew 39.0 ps of 41.65; VIEWS PASS 384 s; whole-die DRC 0 markers outside stock rules 2432 s)",79981 (placed),9989.5,54.9,0.21,+18.9 (SS),0,+10.8 (FF),,0 (router); 0 deck markers outside 15 stock rules,layout_stream_in.rst

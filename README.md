@@ -3,7 +3,8 @@
 **Release: 1.2 (commit e46d2ac), signed off in both grades. Since then the
 RTL has changed once (commit 7d10d8d, `stream_in`: `s_axis_tready` stays
 low after a configuration packet until it has been applied), and both
-grades have been laid out again from it: the base grade signs off again (SIGNOFF PASS, every goal met); grade `g1200` has no sign-off verdict on it yet. Releases 1.1
+grades have been laid out again from it and sign off again (SIGNOFF PASS in
+both, every goal met, views and whole-die DRC clean). Releases 1.1
 (64ad056) and 1.0 (68c24aa) stay buildable.**
 
 Jaconet-EQ is the channel de-embedding and PAM4 equalizer of one input channel
@@ -16,7 +17,7 @@ macros, built in two speed grades: 1.067 GHz (937 ps) and 1.2 GHz (833 ps).
 
 ![Final layout of the base grade (run 3 of the current layouts, repair stage at efc9d85), coloured by unit](runs/layout_base_efc9d85.png)
 
-The release 1.2 layouts are drawn in `runs/layout_base_1_2.png` and `runs/layout_g1200.png`, and release 1.1's base layout in `runs/layout.png`.
+The current `g1200` layout is drawn in `runs/layout_g1200_efc9d85.png`, the release 1.2 layouts in `runs/layout_base_1_2.png` and `runs/layout_g1200.png`, and release 1.1's base layout in `runs/layout.png`.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -36,14 +37,13 @@ both grades' stages up to detailed route were built from an empty build
 at 868b067, and the timing repair on the routed layout ran again at
 efc9d85 on those databases, after the flow's stamps had found every
 earlier stage's inputs unchanged (commit 93f55fd changes only the repair
-recipe's use of the route lock, not what it builds). The base grade's layout signs off (SIGNOFF PASS with every goal
-and its own checks, below). Grade `g1200` is not signed off on the current RTL:
-in run 3 its route of the changed nets stopped on `DRT-1231` in all three
-sessions, each on a different untouched pin, and the whole-die route that
-follows routed clean (34.9 min; flow's figures after it: setup +18.9 ps at
-SS, hold +10.8 ps at FF), but its second round, final stage and sign-off
-were still running when these records were written. Its release 1.2 layout (old RTL)
-was signed off.
+recipe's use of the route lock, not what it builds). Both grades' layouts
+sign off (SIGNOFF PASS with every goal and the project's own checks,
+below). In `g1200` the repair's route of the changed nets stopped on
+`DRT-1231` in all three sessions, each on a different untouched pin, and
+the stage went on to route the whole die, clean; its second round, final
+stage, sign-off, views and DRC then ran at 5d4717d, which changes no flow
+input (the stamps matched).
 
 Release 1.2 (commit e46d2ac) was signed off in both grades by its release
 run (`runs/release_1_2.rst`), from an empty build at that commit without a
@@ -75,25 +75,26 @@ freeze:
 | 7d10d8d | `stream_in` | `s_axis_tready` stays low from a configuration packet's last accepted word until the input buffer is empty, that is until the packet's last command has been applied; one flop and its logic | A failing test: response writes at one word a cycle followed at once by a record saw `tready` fall inside the record when its first words came at one word a cycle (9 cycles for four such words, in a probe bench), and the record's latency was 723 cycles instead of 709 (711 after register writes), with `rate_exceeded` at 0. The vectors had offered such records only after a 64-cycle gap; they now offer them at once, and case `back_to_back` holds the failing sequences (9 of the 12 bench runs fail on the old RTL, none on the new) |
 
 Figures of the current layouts (run 3 in `runs/layout_stream_in.rst`,
-repair stage at efc9d85 on the detailed route of 868b067), beside those of
-release 1.2's release run (e46d2ac, from an empty build):
+repair stage at efc9d85 on the detailed route of 868b067; `g1200`'s second
+repair round, final stage and checks at 5d4717d), beside those of release
+1.2's release run (e46d2ac, from an empty build):
 
 | Figure | Target | `g1200`, current | Base, current | `g1200`, release 1.2 | Base, release 1.2 | Run |
 |---|---|---|---|---|---|---|
-| Verdict | SIGNOFF PASS | no sign-off verdict: run 3's sign-off had not ended when these records were written | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | not measured: no sign-off run | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
-| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | not measured | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
-| Hold cells | reported | 1,221 after the tree, 74 at global route; repair stage not ended | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
-| Placed cells, utilization | reported; base at most 82,000 | not measured | 80,165, 55.0% | 80,569, 55.1% | 80,692, 55.1% | sign-off |
-| SLVT share | at most 32% | not measured | 0.17% (139 of 80,174) | 0.22% | 0.22% | `scripts/check_slvt.py` |
-| Power, workload at TT | reported; base cells below 36.8 mW | not measured | 102.3 mW, macros 66.8 (estimate), cells 35.5 | 114.8 mW, cells 39.7 | 102.1 mW, cells 35.3 | sign-off |
-| Static IR drop, VDD / VSS | at most 3% | not measured | 1.41% / 1.15% | 1.59% / 1.38% | 1.41% / 1.15% | sign-off |
-| Clock tree: latency, skew, port skew, slew | slew at most 60 ps, port skew at most 5% of the period | not measured | 256.7, 85.3, 44.4 (limit 46.85), 29.3 ps | 250.4, 65.2, 27.3, 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | sign-off |
-| Wire length | reported | not measured | 265,082 um | 265,849 um | 265,666 um | sign-off |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 9 of 9, `record` 18 of 18; `make signoff-g1200` 1,788 s with the stages before the second repair round reused) | SIGNOFF PASS (29 passed, `lock` 3 of 3, `goals` 12 of 12, `record` 19 of 19; `make signoff` 7,167 s with the stages before the repair reused) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Setup slack, `func`, SS / TT / FF | met; base at least +60 ps at SS | +18.9 / +149.7 / +207.9 ps at 833 ps | +69.7 / +211.3 / +267.5 ps at 937 ps | +27.5 / +147.9 / +199.2 ps | +78.5 / +188.9 / +245.2 ps | sign-off |
+| Hold slack, both modes, SS / TT / FF | met, at least +10 ps at FF | +25.6 / +19.8 / +10.8 ps | +21.6 / +20.8 / +11.3 ps | +23.3 / +20.3 / +11.5 ps | +18.9 / +20.7 / +11.9 ps | sign-off |
+| Hold cells | reported | 1,221, 74, 904 cells added after routing (second round: none) | 1,378, 73, 1,007 cells added after routing (second round: none) | 1,256, 40, 889 | 1,311, 79, 991 | flow log |
+| Placed cells, utilization | reported; base at most 82,000 | 79,981, 54.9% | 80,165, 55.0% | 80,569, 55.1% | 80,692, 55.1% | sign-off |
+| SLVT share | at most 32% | 0.21% (169 of 79,990) | 0.17% (139 of 80,174) | 0.22% | 0.22% | `scripts/check_slvt.py` |
+| Power, workload at TT | reported; base cells below 36.8 mW | 115.2 mW, macros 75.2 (estimate), cells 40.0 | 102.3 mW, macros 66.8 (estimate), cells 35.5 | 114.8 mW, cells 39.7 | 102.1 mW, cells 35.3 | sign-off |
+| Static IR drop, VDD / VSS | at most 3% | 1.59% / 1.29% | 1.41% / 1.15% | 1.59% / 1.38% | 1.41% / 1.15% | sign-off |
+| Clock tree: latency, skew, port skew, slew | slew at most 60 ps, port skew at most 5% of the period | 259.8, 85.2, 39.0 (limit 41.65), 38.5 ps | 256.7, 85.3, 44.4 (limit 46.85), 29.3 ps | 250.4, 65.2, 27.3, 33.2 ps | 264.3, 80.1, 30.5, 28.6 ps | sign-off |
+| Wire length | reported | 264,116 um | 265,082 um | 265,849 um | 265,666 um | sign-off |
 | Latency, N = 256; record overhead | at most 848 cycles | 709; 693 cycles | 709; 693 | 709; 693 | 709; 693 | sign-off (bench) |
-| Own checks | pass | not measured | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
-| Whole-die DRC, flow deck | no marker beyond stock rules | not run | 0 outside stock rules, 219,827 stock markers in 15 rules, 66 of 66 windows, 3,021 s (`runs/drc_whole_die_efc9d85_base.txt`) | 0 outside stock rules | 0 outside stock rules | `make drc` |
-| Hand-off views | VIEWS PASS | not run | VIEWS PASS (531 s, `runs/views_check_efc9d85_base.txt`) | VIEWS PASS | VIEWS PASS | `make views` |
+| Own checks | pass | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed (floorplan, SLVT, scan shift, reset, latency 387 and 1,357 cycles at 128 and 512) | passed | passed | `make signoff` recipe |
+| Whole-die DRC, flow deck | no marker beyond stock rules | 0 outside stock rules, 219,854 stock markers in 15 rules, 66 of 66 windows, 2,432 s (`runs/drc_whole_die_efc9d85_g1200.txt`) | 0 outside stock rules, 219,827 stock markers in 15 rules, 66 of 66 windows, 3,021 s (`runs/drc_whole_die_efc9d85_base.txt`) | 0 outside stock rules | 0 outside stock rules | `make drc` |
+| Hand-off views | VIEWS PASS | VIEWS PASS (384 s, `runs/views_check_efc9d85_g1200.txt`) | VIEWS PASS (531 s, `runs/views_check_efc9d85_base.txt`) | VIEWS PASS | VIEWS PASS | `make views` |
 
 ## Rebuilding the current layouts
 
@@ -145,9 +146,8 @@ grade's final layout and read them back. They are not committed:
 
 `doc/integration.rst` is the chip team's guide: grades, placement, supply,
 clock, timing, reset, packets, scan, latency and the estimates. Its layout
-figures are those of the release run of 1.2, for both grades where they
-differ; they have not been renewed for the current layouts (see Open
-items). The open items below hold for both grades.
+figures are those of the current layouts (run 3), for both grades where
+they differ. The open items below hold for both grades.
 
 ## Layout of the repository
 
@@ -188,8 +188,9 @@ to its constraints and floorplan (`signoff run --early` with the grade's
 configuration, which includes `lock`, and `scripts/check_floorplan.py`).
 `.ci/run` calls it. In a fresh clone of commit 855fbbd with an empty HOME,
 before the second grade was added, it passed in 620 s with the default
-thread counts. With the second grade, CI's own run of commit e46d2ac passed
-in 812 s; that time was not measured on this machine.
+thread counts. With the second grade, CI's own runs passed in 812 s on
+commit e46d2ac and in 1,130 s on commit 5d4717d; those times were not
+measured on this machine.
 
 `make signoff` builds the layout of variant `base` from the committed files
 to GDS at 8 threads, then runs the project's own checks of the final layout
@@ -226,21 +227,19 @@ Nothing below is waived.
 
 | Item | State |
 |---|---|
-| Repair route and `DRT-1231` | The repair's route of the changed nets can stop at the start of its third pass on `DRT-1231` (a pin without access point) on a scan flop's `SI` or `SE` pin that the repair did not touch; the stage then routes again in a new session with the named pin's net removed too. In the release run of 1.2 the base grade needed three sessions and `g1200` two; in run 3 of the current layouts (`runs/layout_stream_in.rst`) the base grade's first round routed clean in one session (37.3 min) and `g1200`'s stopped in all three sessions, each on a different pin (`u_fft_inverse` stage 5 `taps_imag[10][4]` `SI` as in run 1, then `u_stream_out/m_axis_tdata[145]` `SE`, then `u_spectral_mul/real_real_high[5]` `D`), so the stage went on to the whole-die route. Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
+| Repair route and `DRT-1231` | The repair's route of the changed nets can stop at the start of its third pass on `DRT-1231` (a pin without access point) on a scan flop's `SI` or `SE` pin that the repair did not touch; the stage then routes again in a new session with the named pin's net removed too. In the release run of 1.2 the base grade needed three sessions and `g1200` two; in run 3 of the current layouts (`runs/layout_stream_in.rst`) the base grade's first round routed clean in one session (37.3 min) and `g1200`'s stopped in all three sessions, each on a different pin (`u_fft_inverse` stage 5 `taps_imag[10][4]` `SI` as in run 1, then `u_stream_out/m_axis_tdata[145]` `SE`, then `u_spectral_mul/real_real_high[5]` `D`), so the stage went on to the whole-die route (34.9 min, clean), after which `g1200` still met its goals (hold +10.8 ps at FF, 0.8 ps over the goal). Why the access point goes missing is not known; if three sessions fail, the whole-die route runs and moves every wire, which cost 2.5 ps of FF hold in trial 13 (`runs/route_repair.rst`) |
 | Hold repair takes one buffer back | In the release 1.2 layouts the repair after routing inserted a buffer at the worst endpoint and took it out again, and then timed the driver's net on estimated parasitics, so that endpoint stayed the grade's worst hold at FF (base 11.9 ps, `g1200` 11.5 ps; margin 14 ps); `RSZ-0032` then reads fewer buffers than the database holds (`scripts/probe_hold_repair.tcl`, `runs/route_repair.rst`). The reason is not known. The repair stage's second round now extracts the routed result again and repairs once more wherever hold at either corner is under 10 ps; whether the take-back recurs in the current layouts was not probed |
-| Repair stage's time | Each route of the repair visits the whole die: 37.3 min for the base grade's first round in run 3 and about 30 min a session for `g1200`, whose first session stopped on `DRT-1231`; the routes of both grades take turns through the route lock. A second round that changes nothing costs about 10 min (extraction, hand-on and the finish's extraction) and, since 93f55fd, no wait for the lock |
+| Repair stage's time | Each route of the repair visits the whole die: 37.3 min for the base grade's first round in run 3 and 26 to 30 min a session for `g1200`, whose three sessions stopped on `DRT-1231` before its whole-die route (34.9 min), so that `g1200`'s first round took about 3 h 6 min; the routes of both grades take turns through the route lock. A second round that changes nothing costs about 10 min (extraction, hand-on and the finish's extraction) and, since 93f55fd, no wait for the lock |
 | Views of a pin with its own wire | The pin's own wire inside its cut-out is part of the pin, so such a pin has several polygons; OpenROAD warns (`DRT-6000`) and the views check accepts that warning in its wrapper route, which routed all 346 nets with 0 violations. Only OpenROAD's router was tried |
-| Record figures | `runs/signoff.csv` holds both configurations' figures from the release 1.2 layouts (d8c4a06); the sign-off runs of the current layouts compared theirs with them (`record`): 19 of 19 in the base grade, the setup figure 8.8 ps under the recorded one and within its 18.7 ps; `g1200` not compared (no sign-off run) |
-| CI time | CI passed in 812 s on commit e46d2ac (its own report); CI of the commits since then is not known here |
+| Record figures | `runs/signoff.csv` holds both configurations' figures from the release 1.2 layouts (d8c4a06); the sign-off runs of the current layouts compared theirs with them (`record`): 19 of 19 in the base grade, the setup figure 8.8 ps under the recorded one and within its 18.7 ps; 18 of 18 in `g1200`, the setup figure 8.6 ps under the recorded one (+18.9 against +27.5 ps) and within its 16.7 ps. The current layouts' figures were not recorded with `--record` |
+| CI time | CI passed in 1,130 s on commit 5d4717d and in 812 s on commit e46d2ac (its own reports); not measured on this machine |
 | Mutant 97 | Proved equivalent by `scripts/prove_status_ready.sh`; sign-off still lists it as a survivor (control mutants 95%, limit 90%) in both grades |
 | DRC coverage | The flow's deck ran on the whole GDS of release 1.1, of the `g1200` development build and of both grades' layouts in the release run of 1.2, with no marker outside the stock rules. The deck's `M2.S.1` misses spacing between two plain parallel wires (`runs/drc_whole_die.rst`); M1 and M3 use the same rule text and were not tested. Nothing inside the memories is checked |
-| `g1200` on the current RTL | Not signed off. Its layout was built to detailed route (run 1) and its repair stage ran at efc9d85 (run 3), but the route of the changed nets stopped on `DRT-1231` three times; the whole-die route that followed routed clean, and the second round, the final stage and sign-off had not ended when these records were written. Next: `make signoff-g1200` in a clone at 93f55fd or later (from empty, or on run 1's detailed route) |
-| Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare); in `g1200`, whose limit is 41.65 ps, the repair stage's own figure was 38.3 ps before routing. A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
+| Port-register skew margin | Sign-off holds registers on port paths within 5% of the period of the mean clock arrival. In the current layouts the ungated register tree reaches some of them late; the repair stage swaps their leaf buffers to SLVT, which leaves the largest offset at 44.4 ps against 46.85 ps at SS in the base grade (2.4 ps to spare), and at 39.0 ps against 41.65 ps in `g1200` (2.6 ps to spare). A larger change (moving the registers to other buffers) met the limit by far but cost setup and hold (run 2 in `runs/layout_stream_in.rst`); the tree builder's own balance of the ungated tree against the gated ones is the cause and has not been changed |
 | Comment in the macro placement | `flow/place_macros.tcl` says that macro corners snap to 0.432 um in x; the inverse transform's 64- and 128-point register files snap to the 0.054 um site grid against the east edge (x = 203.31 um), as the specification now says. The script was left unchanged so that its stage and the layouts stay as they are |
-| Integration guide figures | The guide's layout figures (clock arrivals, timing-model arcs, pin access, drop) are those of release 1.2's layouts; the current base layout's views passed their check (`runs/views_check_efc9d85_base.txt`: mean clock arrival 234.8, 176.8 and 144.2 ps at SS, TT and FF), but the guide's figures have not been renewed from them, and `g1200`'s current views have not been written |
 | Accuracy at N = 512 | The specification's peak figure at N = 512 (below 12 input LSB on records of up to 2^18 samples) is measured on 1,500 records (`runs/accuracy_long_records.txt`, largest 10.1), not a bound; the model's own check uses records of 32 N samples |
 | Memory figures | The six memory types have typical-only, abstract views and no layout: their timing (derated 10%), power and the IR drop that rests on it are estimates |
 | Shift mode in the repair stage | The stage times the flow's constraints (``scan_en`` free) and mode `func`; mode `shift` is judged by sign-off only |
 | Hand-off views | M4 and M6 keep their whole cover over the pins, so a router reaches a pin on M5 from outside the edge only; the abstract has been routed with OpenROAD's router only; the views check looks 0.3 um round each pin and grows every shape by M5's 0.024 um spacing, also on clock nets, whose rule asks 0.048 um; `flow/pin_shapes.tcl` reads routing patches through OpenROAD's internal codes; the M5 cover leaves the first and last 2.16 um of the die's width uncovered and nothing checks it; each output has one clock-to-output value, the late one; there are no timing models of the shift mode |
 | Lock in a fresh clone | Where a clone has no locked files beside it, `lock` has nothing to compare and reads N/A; in the release runs of 1.1 and 1.2 it passed (3 of 3 items) |
-| Cell count | 76,813 synthesized cells from the RTL of 7d10d8d (sign-off's count; 77,462 before); 80,165 placed in the current base layout (80,692 in release 1.2's), against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
+| Cell count | 76,813 synthesized cells from the RTL of 7d10d8d (sign-off's count; 77,462 before); 80,165 and 79,981 placed in the current base and `g1200` layouts (80,692 and 80,569 in release 1.2's), against the estimate of about 50,000 (ceiling 100,000); the complex multipliers (about 4,600 cells each) dominate |
