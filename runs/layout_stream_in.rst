@@ -223,3 +223,29 @@ Base grade, after sign-off: ``make views`` VIEWS PASS (531 s,
 ``runs/views_check_efc9d85_base.txt``) and ``make drc`` 0 markers outside
 the stock rules, 219,827 stock markers in 15 rules, 66 of 66 windows
 (3,021 s, ``runs/drc_whole_die_efc9d85_base.txt``).
+
+Run 4: rebuild from an empty build at 5d4717d
+---------------------------------------------
+
+A second fresh clone at 5d4717d with an empty ``build/`` (link under
+``/var/cache``) and HOME. ``make signoff`` started at 19:17, then ``make
+views`` and ``make drc`` in turn; ``make FLOW_VARIANT=g1200 flow-route``
+ran beside them from 21:11 (to detailed route only).
+
+Base grade: ``make signoff`` exited 0 at 21:16 (7,139 s), SIGNOFF PASS, 29
+passed, with every figure equal to run 3's: the report excerpt written
+from it by ``scripts/report_excerpt.py`` equals
+``runs/signoff_efc9d85_base_excerpt.txt`` line for line apart from its
+title. Every stage database up to ``6_final.odb`` has the same MD5 as run
+3's (the repair stage's first round again swapped 4 leaves and added 1,007
+cells; its second round changed nothing), and ``6_final.gds`` differs only
+in the time stamps of its library and structure records (same MD5 with
+those zeroed). ``make views`` VIEWS PASS (432 s) and ``make drc`` 0 markers
+outside the stock rules, 219,827 stock markers in 15 rules, 66 of 66
+windows (2,608 s; deck 2,529 s against run 3's 2,919 s, the same counts).
+
+``g1200``: synthesis to detailed route in 3,496 s; ``1_synth.odb``,
+``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``5_2_route.odb`` have
+the same MD5 as run 1's. Its repair stage, final stage and checks were not
+run from empty at this commit (about 3 h 40 min with run 3's three
+``DRT-1231`` stops and whole-die route).

@@ -61,3 +61,5 @@ layout_868b067_g1200,7d10d8d (g1200; make signoff-g1200 from an empty build at 8
 layout_bcc0d5c_base,7d10d8d (base; repair stage at bcc0d5c on run 1's detailed route),"repair stage and final; port registers on new buffers from the trunk: largest offset 27.9 ps, but the trunk's load made half the register tree 19 ps later: setup +55.5 ps at SS, hold +3.8 ps at FF (flow, extracted); sign-off stopped",,,,,+55.5 (SS; flow),,+3.8 (FF; flow),,0 (router),layout_stream_in.rst
 layout_efc9d85_base,7d10d8d (base; repair stage at efc9d85 on the detailed route of 868b067; run 3),"signed off (make signoff SIGNOFF PASS 7167 s with the stages before the repair reused; goals 12 of 12; record 19 of 19; port skew 44.4 ps of 46.85; VIEWS PASS 531 s; whole-die DRC 0 markers outside stock rules 3021 s)",80165 (placed),9998.6,55.0,0.17,+69.7 (SS),0,+11.3 (FF),,0 (router); 0 deck markers outside 15 stock rules,layout_stream_in.rst
 layout_efc9d85_g1200,7d10d8d (g1200; repair stage at efc9d85 on the detailed route of 868b067; second round and checks at 5d4717d; run 3),"signed off (make signoff-g1200 SIGNOFF PASS 1788 s with the stages before the second repair round reused; goals 9 of 9; record 18 of 18; port skew 39.0 ps of 41.65; VIEWS PASS 384 s; whole-die DRC 0 markers outside stock rules 2432 s)",79981 (placed),9989.5,54.9,0.21,+18.9 (SS),0,+10.8 (FF),,0 (router); 0 deck markers outside 15 stock rules,layout_stream_in.rst
+layout_5d4717d_base,7d10d8d (base; make signoff from an empty build at 5d4717d; run 4),"signed off (make signoff SIGNOFF PASS 7139 s; every stage database to 6_final.odb equal to run 3's by MD5; VIEWS PASS 432 s; whole-die DRC 0 markers outside stock rules 2608 s)",80165 (placed),9998.6,55.0,0.17,+69.7 (SS),0,+11.3 (FF),,0 (router); 0 deck markers outside 15 stock rules,layout_stream_in.rst
+layout_5d4717d_g1200,7d10d8d (g1200; make flow-route from an empty build at 5d4717d; run 4),"detailed route (3496 s); databases to 5_2_route.odb equal to run 1's by MD5; repair stage not run",,,,,,,,,,layout_stream_in.rst

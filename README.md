@@ -37,7 +37,9 @@ both grades' stages up to detailed route were built from an empty build
 at 868b067, and the timing repair on the routed layout ran again at
 efc9d85 on those databases, after the flow's stamps had found every
 earlier stage's inputs unchanged (commit 93f55fd changes only the repair
-recipe's use of the route lock, not what it builds). Both grades' layouts
+recipe's use of the route lock, not what it builds). A rebuild from an
+empty build at 5d4717d (run 4) gave the same base layout, database for
+database, and the same `g1200` databases up to detailed route. Both grades' layouts
 sign off (SIGNOFF PASS with every goal and the project's own checks,
 below). In `g1200` the repair's route of the changed nets stopped on
 `DRT-1231` in all three sessions, each on a different untouched pin, and
@@ -100,10 +102,14 @@ repair round, final stage and checks at 5d4717d), beside those of release
 
 Check out commit 93f55fd or later in a fresh clone and run `make signoff`
 and `make signoff-g1200`, then `make views`, `make views-g1200` and `make
-drc` (with `SIGNOFF_VARIANT=g1200` for the grade). That rebuild from an
-empty build has not been run at these commits: run 3 reused the stages up
-to detailed route built from empty at 868b067, whose inputs the flow's
-stamps found unchanged (`runs/layout_stream_in.rst`).
+drc` (with `SIGNOFF_VARIANT=g1200` for the grade). Run 4 in
+`runs/layout_stream_in.rst` rebuilt the base grade so from an empty build
+at 5d4717d: SIGNOFF PASS in 7,139 s, every stage database up to the final
+one with the same MD5 as run 3's, the GDS the same apart from its time
+stamps, VIEWS PASS and whole-die DRC clean. For `g1200` the same rebuild
+reached detailed route with databases equal to run 1's; its repair stage
+and checks were not run from empty at that commit, so `g1200`'s layout
+rests on run 1's stages and run 3's repair, as above.
 
 ## Rebuilding a release
 
